@@ -40,8 +40,8 @@ export ANTENNA_ITERATIONS = 3
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # ECO
-export ECO_ROUNDS = 2
 export SCAN_TREE_TOLERANCE = 0.06
+export ELECTRICAL_MARGIN = 20
 
 export FLOW_BUILD BACKEND_BUILD PLACED_DB VIEWS
 
@@ -82,14 +82,20 @@ $(BACKEND_BUILD)/6_route.odb: $(BACKEND_BUILD)/route.inputs $(BACKEND_BUILD)/5_c
 flow-route: $(BACKEND_BUILD)/6_route.odb
 
 # ECO, one session a mode
-ECO_SETTINGS = ECO_ROUNDS ALLOW_CONGESTION SCAN_TREE_TOLERANCE HOLD_MARGIN SETUP_MARGIN ROUTE_THREADS FILL_CELLS CTS_BUF_DISTANCE
+ECO_SETTINGS = ALLOW_CONGESTION ANTENNA_ITERATIONS ELECTRICAL_MARGIN SCAN_TREE_TOLERANCE HOLD_MARGIN SETUP_MARGIN ROUTE_THREADS FILL_CELLS CTS_BUF_DISTANCE
 $(eval $(call inputs_hash,eco,$(BACKEND_BUILD)/route.inputs $(STAGE_LIBS) flow/clock_tree.tcl \
-  flow/sram_blockages.tcl flow/eco.tcl $(FUNC_SDC) $(SCAN_SDC),$(ECO_SETTINGS)))
+  flow/sram_blockages.tcl flow/extract.tcl flow/eco.tcl $(FUNC_SDC) $(SCAN_SDC),$(ECO_SETTINGS)))
 
 $(BACKEND_BUILD)/7_eco.odb: $(BACKEND_BUILD)/eco.inputs $(BACKEND_BUILD)/6_route.odb
-	export ECO_MODE=func ECO_INPUT=$(BACKEND_BUILD)/6_route.odb ECO_OUTPUT=$(BACKEND_BUILD)/7_eco_func.odb; \
+	export EXTRACT_INPUT=$(BACKEND_BUILD)/6_route.odb EXTRACT_OUTPUT=$(BACKEND_BUILD)/6_route.spef; \
+	  $(call run_stage,flow/extract.tcl,extract_route)
+	export ECO_MODE=func ECO_INPUT=$(BACKEND_BUILD)/6_route.odb ECO_SPEF=$(BACKEND_BUILD)/6_route.spef \
+	  ECO_OUTPUT=$(BACKEND_BUILD)/7_eco_func.odb; \
 	  $(call run_stage,flow/eco.tcl,eco_func)
-	export ECO_MODE=scan ECO_INPUT=$(BACKEND_BUILD)/7_eco_func.odb ECO_OUTPUT=$@; \
+	export EXTRACT_INPUT=$(BACKEND_BUILD)/7_eco_func.odb EXTRACT_OUTPUT=$(BACKEND_BUILD)/7_eco_func.spef; \
+	  $(call run_stage,flow/extract.tcl,extract_eco_func)
+	export ECO_MODE=scan ECO_INPUT=$(BACKEND_BUILD)/7_eco_func.odb ECO_SPEF=$(BACKEND_BUILD)/7_eco_func.spef \
+	  ECO_OUTPUT=$@; \
 	  $(call run_stage,flow/eco.tcl,eco_scan)
 
 flow-eco: $(BACKEND_BUILD)/7_eco.odb

@@ -1,4 +1,4 @@
-# Clock tree helpers shared by the tree and ECO stages
+# Clock tree procedures for the tree and ECO stages
 
 # Every register clock pin and macro clock pin below a net, through clock
 # buffers and clock gates

@@ -12,19 +12,13 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dllr* sg13g2_dlh*}]
 
 set block [ord::get_db_block]
-define_process_corner -ext_model_index 0 X
+read_spef -corner slow $::env(ECO_SPEF)
+read_spef -corner fast $::env(ECO_SPEF)
 
 # Rerouted nets may cross the bank channels, which overflow at global route.
 set congestion {}
 if {$::env(ALLOW_CONGESTION)} {
   set congestion -allow_congestion
-}
-
-proc extract_and_read {spef} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $spef
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
 }
 
 set roots {}
@@ -79,23 +73,52 @@ proc net_signatures {block} {
   return $signatures
 }
 
-set round 0
-extract_and_read $backend_build/eco_${mode}_$round.spef
-while {([violations] || [scan_imbalance $roots]) && $round < $::env(ECO_ROUNDS)} {
-  incr round
+# The detailed router's last report on the input database
+set routing_report [dict get [list func $backend_build/route_drc.rpt scan $backend_build/eco_func_drc.rpt] $mode]
+set marked_by_router [expr {[file exists $routing_report] && [file size $routing_report] > 0}]
+
+# One round, on the input's extracted parasitics
+if {[violations] || [scan_imbalance $roots] || $marked_by_router} {
   set before [net_signatures $block]
   set masters {}
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
 
+  # Reroute setup
+  remove_fillers
+  set sram_blockages [add_sram_blockages]
+  global_route -start_incremental
+
+  # Nets left with violations by the routing stage are ripped up and routed
+  # again from global route. Reconnecting a pin marks the net as changed
+  # for the incremental global router.
+  if {$marked_by_router} {
+    set report [open $routing_report]
+    set marked [lsort -unique [regexp -all -inline {net:[^ \n]+} [read $report]]]
+    close $report
+    foreach entry $marked {
+      set net [$block findNet [string range $entry 4 end]]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      set iterm [lindex [$net getITerms] 0]
+      set inst [$iterm getInst]
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $net
+      $inst setDoNotTouch $held
+      puts "ECO: [$net getName] routed again"
+    }
+  }
   # Scan tree balance
   # A pad is added ahead of the earliest tree, or taken from the latest one
   # while that stands out, until the means agree. The pads' own wires are
   # only estimated here, like every other net while the balance runs.
-  remove_fillers
-  set sram_blockages [add_sram_blockages]
-  global_route -start_incremental
   if {$mode eq "scan"} {
     estimate_parasitics -placement
     for {set step 0} {$step < 40} {incr step} {
@@ -115,15 +138,31 @@ while {([violations] || [scan_imbalance $roots]) && $round < $::env(ECO_ROUNDS)}
     }
     scan_imbalance $roots
     global_connect
-    read_spef -corner slow $backend_build/eco_${mode}_[expr {$round - 1}].spef
-    read_spef -corner fast $backend_build/eco_${mode}_[expr {$round - 1}].spef
+    read_spef -corner slow $::env(ECO_SPEF)
+    read_spef -corner fast $::env(ECO_SPEF)
   }
 
   # Repair
-  repair_design
+  # The wrappers' multiplexers are dont_touch, and rsz then stops with
+  # RSZ-3009 on any net that reaches them, such as a reset pin's net that
+  # needs removal delay in scan mode. Their flag is lifted for the repair
+  # and set again after it.
+  set multiplexers {}
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch] && [[$inst getMaster] getName] eq "sg13g2_mux2_2"} {
+      $inst setDoNotTouch 0
+      lappend multiplexers $inst
+    }
+  }
+  # Sign-off reads slews and loads with maximum RC (+12%) and the late
+  # derate, so repair aims below the limits by a margin.
+  repair_design -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRICAL_MARGIN)
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) \
     -max_buffer_percent 20
+  foreach inst $multiplexers {
+    $inst setDoNotTouch 1
+  }
 
   # Only new and resized cells move during legalization.
   set locked {}
@@ -154,16 +193,26 @@ while {([violations] || [scan_imbalance $roots]) && $round < $::env(ECO_ROUNDS)}
     }
     incr changed
   }
-  puts "ECO round $round: $changed nets rerouted"
+  puts "ECO: $changed nets rerouted"
   global_route -end_incremental {*}$congestion
   set_thread_count $::env(ROUTE_THREADS)
   detailed_route -output_drc $backend_build/eco_${mode}_drc.rpt -verbose 1
   set_thread_count $::env(NUM_CORES)
+
+  # The rerouted nets can break antenna rules again.
+  set antenna_round 0
+  while {[check_antennas] > 0 && $antenna_round < $::env(ANTENNA_ITERATIONS)} {
+    incr antenna_round
+    repair_antennas sg13g2_antennanp {*}$congestion
+    global_connect
+    set_thread_count $::env(ROUTE_THREADS)
+    detailed_route -output_drc $backend_build/eco_${mode}_drc.rpt -verbose 1
+    set_thread_count $::env(NUM_CORES)
+  }
   remove_sram_blockages $sram_blockages
 
   filler_placement $::env(FILL_CELLS)
   global_connect
-  extract_and_read $backend_build/eco_${mode}_$round.spef
 }
 
 check_placement

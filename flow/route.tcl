@@ -1,4 +1,4 @@
-# Routing: global route, antenna repair, fill, detailed route
+# Routing: global route, fill, detailed route, antenna repair
 
 source flow/common.tcl
 source flow/sram_blockages.tcl
@@ -42,7 +42,9 @@ check_placement
 set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $backend_build/route_drc.rpt -drc_report_iter_step 10 -verbose 1
 set_thread_count $::env(NUM_CORES)
+remove_sram_blockages $sram_blockages
 write_db $backend_build/6_route_first.odb
+set sram_blockages [add_sram_blockages]
 
 # Antennas
 # They are repaired on the routed wires only. Repair at global route, with

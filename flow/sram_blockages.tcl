@@ -1,24 +1,28 @@
-# Metal4 and Metal5 blockages over the SRAMs while routing
+# Routing blockages over the SRAMs while routing
 
-# An SRAM's supply pins run north to south on Metal4 and the macro grid's
-# Metal5 straps cross it, while its signal pins are all on Metal2. A net
-# that global routing leads across an SRAM from south to north then gets
-# wires on Metal4 or Metal5 that short those supplies, and the detailed
-# router cannot repair them. These blockages keep signal routes off Metal4
-# and Metal5 above the SRAMs while the routers run. They are removed again
-# before the database is written, so that no later step sees them.
+# An SRAM's supply pins run north to south on Metal4, the macro grid's
+# Metal5 straps cross it, and its obstructions leave narrow gaps on Metal2
+# and Metal3. Global routing still counts those gaps, and took test_mode
+# straight across the FIFO SRAM. The detailed router then shorted it to the
+# supplies or the obstructions on every layer it tried, and could not
+# repair that. These blockages close Metal2 to Metal5 over each SRAM while
+# the routers run, except for a margin at its edges, where all its signal
+# pins lie (0.26 um deep on Metal2). They are removed again before the
+# database is written, so that no later step sees them.
 proc add_sram_blockages {} {
   set block [ord::get_db_block]
+  set margin [expr {2 * [$block getDefUnits]}]
   set blockages {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
     }
     set box [$inst getBBox]
-    foreach name {Metal4 Metal5} {
+    foreach name {Metal2 Metal3 Metal4 Metal5} {
       set layer [[ord::get_db_tech] findLayer $name]
       lappend blockages [odb::dbObstruction_create $block $layer \
-        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        [expr {[$box xMin] + $margin}] [expr {[$box yMin] + $margin}] \
+        [expr {[$box xMax] - $margin}] [expr {[$box yMax] - $margin}]]
     }
   }
   return $blockages

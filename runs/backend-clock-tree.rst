@@ -94,7 +94,47 @@ SRAM clock pins.
      - 2.703, 2.018, 2.206
      -
 
-Open: the clk_smp tree still reaches 2.8 ns in scan mode at the slow corner,
-over the 2.7 ns insertion target, because the scan path to its multiplexer
-crosses half the die. The figures above rest on placement parasitics. The sign-off run that
-would give routed figures has not been made yet.
+A third pass counts each tree's insertion from the multiplexer's functional
+input, so that the multiplexer's own delay is in (0.33 ns for clk_smp's,
+which drives the trunk's first buffer across the die). It placed 9 zigzag
+pads on each shallow branch, and after routing the scan ECO measured tree
+means of 2.708, 2.732 and 2.741 ns at the slow corner, within 0.033 ns,
+without trimming.
+
+After the ECO, with extracted parasitics and the 5% derates (min early, max
+late, so each spread includes the derates), the latencies in ns were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - clk_smp
+     - clk_fec
+     - pclk
+     - scan_clk
+   * - func, slow
+     - 1.80 to 2.42
+     - 0.75 to 0.92
+     - 0.79 to 0.96
+     -
+   * - func, fast
+     - 0.82 to 1.18
+     - 0.33 to 0.41
+     - 0.35 to 0.44
+     -
+   * - scan, slow
+     -
+     -
+     -
+     - 2.00 to 2.65
+   * - scan, fast
+     -
+     -
+     -
+     - 0.97 to 1.35
+
+The largest insertion delay is 2.65 ns (scan_clk, slow corner, falling
+edge), under the 2.7 ns target. Sign-off's clocks check passed on the routed
+database, with 0.404 ns of skew and 0.224 ns of port skew. The tree means
+were not measured at the typical and fast corners, and the spread within
+each tree without the derates was not measured after routing.

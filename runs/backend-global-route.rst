@@ -81,9 +81,16 @@ no further in the remaining 60:
 All 12 are two nets that global routing led north to south across an SRAM
 (test_mode across the FIFO SRAM, a clock leaf across bank 1 Q). The SRAM
 leaves only gaps on Metal2 to Metal4, so the router jogged on Metal5 across
-the macro grid's Metal5 straps. The routing stage now places Metal5 routing
+the macro grid's Metal5 straps. The routing stage now places routing
 blockages over the SRAMs while it routes, and removes them before it writes
-the database.
+the database. With Metal5 blocked, the next run ended its first detailed
+route at one marker, test_mode on the SRAM's Metal4 VSS pin; with Metal4
+blocked as well, on the SRAM's Metal3 obstruction; and the ECO, with Metal2
+to Metal5 blocked inside a 2 um margin, again on Metal4. Global routing,
+which may end with overflow here, keeps taking test_mode straight across
+the FIFO SRAM: its pin sits on the east edge at y = 298.9 um, just above the
+SRAM (132.3 to 269.3 um), which reaches the east edge of the core, and four
+of its loads lie south of it. That is left for the floorplan.
 
 The same run then failed in its antenna loop. After the 63 antenna nets got
 271 diodes, the second detailed route stopped with DRT-0352 (input route
