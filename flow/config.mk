@@ -46,6 +46,11 @@ export MACRO_HALO = 10
 export BANK_CHANNEL = 60
 export BANK_GAP = 80
 export FIFO_LIFT = 130
+# Channel between the FIFO RAM and the core's east edge. Nets from the east
+# pins to the logic south of the RAM (test_mode to the clock multiplexers and
+# reset bypasses) pass there; with the RAM flush to the edge, global routing
+# led them across it and the router shorted them to its pins.
+export FIFO_EAST_CHANNEL = 30
 export PIN_DIR = $(FLOW_ROOT)/flow/pins
 export PIN_LAYER_HOR = Metal3
 export PIN_LAYER_VER = Metal2

@@ -80,7 +80,7 @@ puts [format "Area: cells %.0f um2, macros %.0f um2, start utilization %.1f%%" \
 # Each bank is a column under the north edge, with Q at the edge and its pins
 # facing south, and I below it mirrored, so that both face the shared
 # channel. The FIFO RAM sits in the south-east corner, raised above the soft
-# output logic.
+# output logic, with a channel to the core's east edge.
 proc snap {value grid} {
   return [expr {floor($value / $grid + 1e-6) * $grid}]
 }
@@ -110,7 +110,7 @@ foreach inst [$block getInsts] {
       place_macro -macro_name $name -location [list $x $y_i] -orientation MX -exact
     }
   } elseif {[string match RM_IHPSG13_2P_256x32_* $master_name] && $name eq "u_fifo_ram.u_sram"} {
-    set x [snap [expr {$core_ux - $width}] $site_width]
+    set x [snap [expr {$core_ux - $::env(FIFO_EAST_CHANNEL) - $width}] $site_width]
     set y [snap [expr {$core_ly + $::env(FIFO_LIFT)}] $row_height]
     place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
   } else {

@@ -58,7 +58,7 @@ flow-synth: $(FLOW_BUILD)/1_synth.v
 
 # Floorplan
 FLOORPLAN_SETTINGS = CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN MACRO_HALO BANK_CHANNEL \
-                     BANK_GAP FIFO_LIFT PIN_LAYER_HOR PIN_LAYER_VER MIN_ROUTING_LAYER \
+                     BANK_GAP FIFO_LIFT FIFO_EAST_CHANNEL PIN_LAYER_HOR PIN_LAYER_VER MIN_ROUTING_LAYER \
                      MAX_ROUTING_LAYER REMOVE_ABC_BUFFERS TIE_SEPARATION ADDITIONAL_LEFS
 $(eval $(call inputs_hash,floorplan,$(FLOW_BUILD)/1_synth.v $(STAGE_LIBS) flow/floorplan.tcl \
   flow/scan_swap.tcl $(wildcard flow/pins/*.txt) $(FUNC_SDC),$(FLOORPLAN_SETTINGS)))

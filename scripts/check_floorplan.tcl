@@ -151,7 +151,7 @@ set fifo [$block findInst u_fifo_ram.u_sram]
 set fifo_box [$fifo getBBox]
 set lift [um [expr {[$fifo_box yMin] - [$core yMin]}]]
 set east_gap [um [expr {[$core xMax] - [$fifo_box xMax]}]]
-item [expr {[$fifo getOrient] eq "R0" && abs($lift - $lift_target) <= $tolerance && $east_gap <= $tolerance}] \
+item [expr {[$fifo getOrient] eq "R0" && abs($lift - $lift_target) <= $tolerance && abs($east_gap - $::env(FIFO_EAST_CHANNEL)) <= $tolerance}] \
   macro/fifo [format "%s, %.2f um above the core's south edge, %.2f um from its east edge" \
   [$fifo getOrient] $lift $east_gap]
 
