@@ -28,10 +28,12 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 50
 export CTS_BUF_DISTANCE = 200
 export HOLD_MARGIN = 0.05
+# Functional setup slack that the scan-mode input chains leave
+export PORT_DELAY_MARGIN = 0.3
 
 # Routing
 # The router alone may use more threads than the other tools.
-export ROUTE_THREADS = 8
+export ROUTE_THREADS = 10
 export GRT_ADJUST_METAL2 = 0.5
 export GRT_ADJUST_METAL3 = 0.4
 export GRT_ADJUST_UPPER = 0.15
@@ -63,11 +65,13 @@ endef
 
 # Clock trees
 CTS_SETTINGS = PLACED_DB CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE HOLD_MARGIN \
-               SETUP_MARGIN SCAN_ENABLE_BUDGET
-$(eval $(call inputs_hash,cts,$(PLACED_DB) $(STAGE_LIBS) flow/clock_tree.tcl flow/cts.tcl $(FUNC_SDC),$(CTS_SETTINGS)))
+               SETUP_MARGIN SCAN_ENABLE_BUDGET PORT_DELAY_MARGIN
+$(eval $(call inputs_hash,cts,$(PLACED_DB) $(STAGE_LIBS) flow/clock_tree.tcl flow/port_delay.tcl flow/cts.tcl \
+  flow/cts_scan.tcl $(FUNC_SDC) $(SCAN_SDC),$(CTS_SETTINGS)))
 
 $(BACKEND_BUILD)/5_cts.odb: $(BACKEND_BUILD)/cts.inputs
 	$(call run_stage,flow/cts.tcl,cts)
+	$(call run_stage,flow/cts_scan.tcl,cts_scan)
 
 flow-cts: $(BACKEND_BUILD)/5_cts.odb
 

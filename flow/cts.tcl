@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 source flow/clock_tree.tcl
+source flow/port_delay.tcl
 set backend_build $::env(BACKEND_BUILD)
 read_db $::env(PLACED_DB)
 read_mode_sdc $::env(FUNC_SDC)
@@ -184,4 +185,8 @@ foreach corner {slow fast} {
 report_worst_slack -max
 report_worst_slack -min
 report_design_area
-write_db $backend_build/5_cts.odb
+
+# Functional setup slack of the paths from each input, which bounds the
+# scan-mode delay chains of the next session
+port_headroom_write [port_setup_headroom] $backend_build/port_headroom.txt
+write_db $backend_build/5_cts_func.odb

@@ -1,0 +1,185 @@
+# Hold delay at the input ports for scan mode
+#
+# In scan mode every input is timed on scan_clk with 0 ns minimum delay,
+# and scan_clk reaches the registers through a tree of about 2.7 ns at the
+# slow corner, so every path from an input needs that much delay. Hold
+# repair spreads it over the logic behind the port, one buffer per side
+# path, and delays stack where the paths join: one run put 14 delay cells
+# on a path from pwdata and missed functional setup by 0.9 ns. A chain of
+# delay cells right behind the port serves every path from it at once.
+#
+# The chain's length is bounded by the functional setup slack of the paths
+# from the port, which is measured first, in functional mode.
+
+set ::port_delay_cell sg13g2_dlygate4sd3_1
+
+# Input ports that carry data in at least one mode: not the clocks, and not
+# test_mode, which is constant in each mode.
+proc port_delay_ports {} {
+  set ports {}
+  foreach port [get_ports -quiet *] {
+    set name [get_full_name $port]
+    if {[get_property $port direction] ne "input"} {
+      continue
+    }
+    if {$name in {clk_smp clk_fec pclk scan_clk test_mode}} {
+      continue
+    }
+    lappend ports $name
+  }
+  return $ports
+}
+
+# Worst slack of the paths from a port at a corner, or "" with none
+proc port_worst_slack {port min_max corner} {
+  set paths [find_timing_paths -from [get_ports $port] -path_delay $min_max -corner $corner \
+    -group_path_count 1 -sort_by_slack]
+  set worst ""
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Functional setup slack at the slow corner of every port, in the mode
+# that is loaded when this is called
+proc port_setup_headroom {} {
+  set headroom {}
+  foreach port [port_delay_ports] {
+    set slack [port_worst_slack $port max slow]
+    if {$slack eq "" || $slack > 1e9} {
+      set slack 1e9
+    }
+    dict set headroom $port $slack
+  }
+  return $headroom
+}
+
+# Delay of one chain cell at a corner, from the chains already built
+proc port_delay_measured {corner} {
+  set sum 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match port_delay_* [$inst getName]]} {
+      continue
+    }
+    set name [$inst getName]
+    set input [get_property [get_pins $name/A] arrival_max_rise]
+    set output [get_property [get_pins $name/X] arrival_max_rise]
+    if {$input eq "" || $output eq ""} {
+      continue
+    }
+    set sum [expr {$sum + $output - $input}]
+    incr count
+    if {$count >= 20} {
+      break
+    }
+  }
+  if {$count == 0} {
+    return ""
+  }
+  return [expr {$sum / $count}]
+}
+
+# One more delay cell right behind the port: the port's net keeps only the
+# new cell, whose output takes every load the port had.
+proc port_delay_add {port} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  set index 0
+  set safe [regsub -all {[^A-Za-z0-9_]} $port _]
+  while {[$block findInst port_delay_${safe}_$index] ne "NULL"} {
+    incr index
+  }
+  set name port_delay_${safe}_$index
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $::port_delay_cell] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $output
+    $inst setDoNotTouch $held
+  }
+  [$cell findITerm A] connect $net
+  [$cell findITerm X] connect $output
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min([$core xMax] - 10000, [$box xMin]))}]
+  set y [expr {max([$core yMin], min([$core yMax] - 10000, [$box yMin]))}]
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  return $cell
+}
+
+# Chains for the mode that is loaded (scan): each port gets enough cells to
+# meet hold at both corners, within its functional headroom less a margin.
+# Returns the number of cells added.
+proc port_delay_build {headroom margin} {
+  set delay [dict create slow 0.65 fast 0.25]
+  set added 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    foreach corner {slow fast} {
+      set measured [port_delay_measured $corner]
+      if {$measured ne ""} {
+        dict set delay $corner $measured
+      }
+    }
+    set added_this_pass 0
+    foreach port [port_delay_ports] {
+      set need 0
+      foreach corner {slow fast} {
+        set slack [port_worst_slack $port min $corner]
+        if {$slack ne "" && $slack < 0} {
+          set need [expr {max($need, int(ceil(-$slack / [dict get $delay $corner])))}]
+        }
+      }
+      set room [expr {int(floor(([dict get $headroom $port] - $margin) / [dict get $delay slow]))}]
+      set count [expr {min($need, max(0, $room))}]
+      if {$need > $count} {
+        puts [format "Port %s: hold needs %d delay cells, functional setup leaves room for %d" \
+          $port $need $count]
+      }
+      for {set index 0} {$index < $count} {incr index} {
+        port_delay_add $port
+      }
+      dict set headroom $port [expr {[dict get $headroom $port] - $count * [dict get $delay slow]}]
+      incr added_this_pass $count
+    }
+    puts "Port delay pass $pass: $added_this_pass cells"
+    incr added $added_this_pass
+    if {$added_this_pass == 0} {
+      break
+    }
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  return $added
+}
+
+proc port_headroom_write {headroom file} {
+  set out [open $file w]
+  dict for {port slack} $headroom {
+    puts $out "$port $slack"
+  }
+  close $out
+}
+
+proc port_headroom_read {file} {
+  set headroom {}
+  set in [open $file]
+  foreach line [split [string trim [read $in]] \n] {
+    if {[llength $line] != 2 || ![string is double [lindex $line 1]]} {
+      error "Unparsed line in $file: $line"
+    }
+    dict set headroom [lindex $line 0] [lindex $line 1]
+  }
+  close $in
+  return $headroom
+}
