@@ -3,7 +3,7 @@ SHELL := /bin/bash
 CONFIG := signoff/icecap_crx.toml
 PYTHON ?= python3
 
-.PHONY: all ci bench mutants coverage cases four-state early signoff clean
+.PHONY: all ci bench mutants coverage cases four-state early signoff power-sources clean
 
 all: bench
 
@@ -27,8 +27,12 @@ four-state:
 -include flow/flow.mk
 -include flow/backend.mk
 
+# supply feed points of the sign-off configuration (generated section)
+power-sources: flow-pdn
+	PDN_DB=build/flow/3_pdn.odb SIGNOFF_CONFIG=$(CONFIG) openroad -no_init -exit scripts/power_sources.tcl
+
 # full sign-off: every stage to the GDS and views, then the whole check
-signoff: flow-final flow-views
+signoff: flow-final flow-views power-sources
 	signoff run $(CONFIG)
 
 # the test command of CI

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# The test command: function checks, the four-state check, the flow through
+# The test command: function checks with coverage, the four-state check, the flow through
 # placement with its floorplan check, and the early sign-off on the placed design.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -25,7 +25,7 @@ expect_failure() {
   ! "$@"
 }
 
-step "sign-off lock, design, bench, mutants" signoff run "$config" --only lock,design,bench,mutants
+step "sign-off lock, design, bench, coverage, mutants" signoff run "$config" --only lock,design,bench,coverage,mutants
 step "four-state check" bash scripts/four_state_check.sh
 step "four-state check fails with rst_smp_n held" expect_failure bash scripts/four_state_check.sh +drop_reset=smp
 step "flow through placement with floorplan checks" make ci-place
