@@ -44,6 +44,7 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # ECO
 export SCAN_TREE_TOLERANCE = 0.06
 export ELECTRICAL_MARGIN = 20
+export PORT_DELAY_ECO_MARGIN = 0.1
 
 export FLOW_BUILD BACKEND_BUILD PLACED_DB VIEWS
 
@@ -86,9 +87,9 @@ $(BACKEND_BUILD)/6_route.odb: $(BACKEND_BUILD)/route.inputs $(BACKEND_BUILD)/5_c
 flow-route: $(BACKEND_BUILD)/6_route.odb
 
 # ECO, one session a mode
-ECO_SETTINGS = ALLOW_CONGESTION ANTENNA_ITERATIONS ELECTRICAL_MARGIN SCAN_TREE_TOLERANCE HOLD_MARGIN SETUP_MARGIN ROUTE_THREADS FILL_CELLS CTS_BUF_DISTANCE
+ECO_SETTINGS = ALLOW_CONGESTION ANTENNA_ITERATIONS ELECTRICAL_MARGIN PORT_DELAY_ECO_MARGIN SCAN_TREE_TOLERANCE HOLD_MARGIN SETUP_MARGIN ROUTE_THREADS FILL_CELLS CTS_BUF_DISTANCE
 $(eval $(call inputs_hash,eco,$(BACKEND_BUILD)/route.inputs $(STAGE_LIBS) flow/clock_tree.tcl \
-  flow/sram_blockages.tcl flow/extract.tcl flow/eco.tcl $(FUNC_SDC) $(SCAN_SDC),$(ECO_SETTINGS)))
+  flow/sram_blockages.tcl flow/port_delay.tcl flow/extract.tcl flow/eco.tcl $(FUNC_SDC) $(SCAN_SDC),$(ECO_SETTINGS)))
 
 $(BACKEND_BUILD)/7_eco.odb: $(BACKEND_BUILD)/eco.inputs $(BACKEND_BUILD)/6_route.odb
 	export EXTRACT_INPUT=$(BACKEND_BUILD)/6_route.odb EXTRACT_OUTPUT=$(BACKEND_BUILD)/6_route.spef; \

@@ -18,9 +18,13 @@ report_worst_slack -min
 
 # Hold repair
 # Scan-mode setup has half the scan_clk period, so the setup margin here
-# does not protect functional paths. The chains above take the ports' share,
-# which leaves the crossings between trees and the shift paths.
+# does not protect functional paths. The chains above take the ports' share
+# as far as functional setup allows, and repair keeps off the paths from the
+# inputs, where it would spend the functional slack. That leaves the
+# crossings between trees and the shift paths.
+set_false_path -hold -from [all_inputs]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20 -verbose
+unset_path_exceptions -hold -from [all_inputs]
 detailed_placement
 check_placement -verbose
 

@@ -3,6 +3,7 @@
 source flow/common.tcl
 source flow/clock_tree.tcl
 source flow/sram_blockages.tcl
+source flow/port_delay.tcl
 set backend_build $::env(BACKEND_BUILD)
 set mode $::env(ECO_MODE)
 read_db $::env(ECO_INPUT)
@@ -158,8 +159,36 @@ if {[violations] || [scan_imbalance $roots] || $marked_by_router} {
   # derate, so repair aims below the limits by a margin.
   repair_design -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRICAL_MARGIN)
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+  if {$mode eq "scan"} {
+    # Input paths get their scan-mode hold from the chains behind the ports,
+    # within the functional slack that the func round measured, as in the
+    # clock stage.
+    # Every placed cell is locked meanwhile, so that legalization moves only
+    # the new cells, and the extracted parasitics are read again after the
+    # chains' placement estimates.
+    set held {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+      }
+    }
+    set headroom [port_headroom_read $backend_build/port_headroom_eco.txt]
+    puts "ECO scan: [port_delay_build $headroom $::env(PORT_DELAY_ECO_MARGIN)] port delay cells"
+    foreach inst $held {
+      $inst setPlacementStatus PLACED
+    }
+    read_spef -corner slow $::env(ECO_SPEF)
+    read_spef -corner fast $::env(ECO_SPEF)
+    set_false_path -hold -from [all_inputs]
+  }
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) \
     -max_buffer_percent 20
+  if {$mode eq "scan"} {
+    unset_path_exceptions -hold -from [all_inputs]
+  } else {
+    port_headroom_write [port_setup_headroom] $backend_build/port_headroom_eco.txt
+  }
   foreach inst $multiplexers {
     $inst setDoNotTouch 1
   }

@@ -11,7 +11,10 @@
 # The chain's length is bounded by the functional setup slack of the paths
 # from the port, which is measured first, in functional mode.
 
-set ::port_delay_cell sg13g2_dlygate4sd3_1
+# Chains use the long delay cell and end with short ones, so that the last
+# fraction of a long cell does not eat the functional slack.
+set ::port_delay_long sg13g2_dlygate4sd3_1
+set ::port_delay_short sg13g2_dlygate4sd1_1
 
 # Input ports that carry data in at least one mode: not the clocks, and not
 # test_mode, which is constant in each mode.
@@ -58,12 +61,13 @@ proc port_setup_headroom {} {
   return $headroom
 }
 
-# Delay of one chain cell at a corner, from the chains already built
-proc port_delay_measured {corner} {
+# Delay of one chain cell of a master at a corner, from the chains already
+# built
+proc port_delay_measured {master corner} {
   set sum 0.0
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match port_delay_* [$inst getName]]} {
+    if {![string match port_delay_* [$inst getName]] || [[$inst getMaster] getName] ne $master} {
       continue
     }
     set name [$inst getName]
@@ -86,7 +90,7 @@ proc port_delay_measured {corner} {
 
 # One more delay cell right behind the port: the port's net keeps only the
 # new cell, whose output takes every load the port had.
-proc port_delay_add {port} {
+proc port_delay_add {port master} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port]
   set net [$bterm getNet]
@@ -96,7 +100,7 @@ proc port_delay_add {port} {
     incr index
   }
   set name port_delay_${safe}_$index
-  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $::port_delay_cell] $name]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set output [odb::dbNet_create $block ${name}_net]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
@@ -117,39 +121,60 @@ proc port_delay_add {port} {
   return $cell
 }
 
-# Chains for the mode that is loaded (scan): each port gets enough cells to
+# Chains for the mode that is loaded (scan): each port gets enough delay to
 # meet hold at both corners, within its functional headroom less a margin.
+# Delay cells are slower against the tree at the fast corner, so the fast
+# corner's need is turned into slow-corner delay by the cells' own ratio.
 # Returns the number of cells added.
 proc port_delay_build {headroom margin} {
-  set delay [dict create slow 0.65 fast 0.25]
+  set delay [dict create \
+    $::port_delay_long [dict create slow 0.60 fast 0.25] \
+    $::port_delay_short [dict create slow 0.22 fast 0.092]]
   set added 0
   for {set pass 0} {$pass < 3} {incr pass} {
-    foreach corner {slow fast} {
-      set measured [port_delay_measured $corner]
-      if {$measured ne ""} {
-        dict set delay $corner $measured
-      }
-    }
-    set added_this_pass 0
-    foreach port [port_delay_ports] {
-      set need 0
+    foreach master [dict keys $delay] {
       foreach corner {slow fast} {
-        set slack [port_worst_slack $port min $corner]
-        if {$slack ne "" && $slack < 0} {
-          set need [expr {max($need, int(ceil(-$slack / [dict get $delay $corner])))}]
+        set measured [port_delay_measured $master $corner]
+        if {$measured ne ""} {
+          dict set delay $master $corner $measured
         }
       }
-      set room [expr {int(floor(([dict get $headroom $port] - $margin) / [dict get $delay slow]))}]
-      set count [expr {min($need, max(0, $room))}]
-      if {$need > $count} {
-        puts [format "Port %s: hold needs %d delay cells, functional setup leaves room for %d" \
-          $port $need $count]
+    }
+    set long_slow [dict get $delay $::port_delay_long slow]
+    set short_slow [dict get $delay $::port_delay_short slow]
+    set ratio [expr {[dict get $delay $::port_delay_long fast] / $long_slow}]
+    set added_this_pass 0
+    foreach port [port_delay_ports] {
+      set need 0.0
+      set slow_slack [port_worst_slack $port min slow]
+      set fast_slack [port_worst_slack $port min fast]
+      if {$slow_slack ne "" && $slow_slack < 0} {
+        set need [expr {max($need, -$slow_slack)}]
       }
-      for {set index 0} {$index < $count} {incr index} {
-        port_delay_add $port
+      if {$fast_slack ne "" && $fast_slack < 0} {
+        set need [expr {max($need, -$fast_slack / $ratio)}]
       }
-      dict set headroom $port [expr {[dict get $headroom $port] - $count * [dict get $delay slow]}]
-      incr added_this_pass $count
+      if {$need == 0.0} {
+        continue
+      }
+      set room [expr {[dict get $headroom $port] - $margin}]
+      set budget [expr {min($need, $room)}]
+      set long_count [expr {max(0, int(floor($budget / $long_slow)))}]
+      set rest [expr {$budget - $long_count * $long_slow}]
+      set short_count [expr {max(0, int(ceil($rest / $short_slow - 0.25)))}]
+      if {$need > $room} {
+        puts [format "Port %s: hold needs %.2f ns at the slow corner, functional setup leaves %.2f ns" \
+          $port $need $room]
+      }
+      for {set index 0} {$index < $long_count} {incr index} {
+        port_delay_add $port $::port_delay_long
+      }
+      for {set index 0} {$index < $short_count} {incr index} {
+        port_delay_add $port $::port_delay_short
+      }
+      set used [expr {$long_count * $long_slow + $short_count * $short_slow}]
+      dict set headroom $port [expr {[dict get $headroom $port] - $used}]
+      incr added_this_pass [expr {$long_count + $short_count}]
     }
     puts "Port delay pass $pass: $added_this_pass cells"
     incr added $added_this_pass
