@@ -158,17 +158,50 @@ if {[violations] || [scan_imbalance $roots] || $marked_by_router} {
   # Sign-off reads slews and loads with maximum RC (+12%) and the late
   # derate, so repair aims below the limits by a margin.
   repair_design -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRICAL_MARGIN)
+
+  # Setup reserve at the inputs
+  # The scan round puts a delay chain behind each input, within the
+  # functional slack that this round leaves (soft_ready had too little after
+  # the clock stage). Setup is repaired here as if every input came later by
+  # the reserve, with the chains held, and the input delays are set back
+  # before anything is measured.
+  set reserved {}
+  if {$mode eq "func"} {
+    foreach port [port_delay_ports] {
+      set path [lindex [find_timing_paths -from [get_ports $port] -path_delay max -corner slow] 0]
+      if {$path eq ""} {
+        continue
+      }
+      set clock [get_property [get_property $path startpoint_clock] full_name]
+      set arrival [get_property [lindex [get_property $path points] 0] arrival]
+      set_input_delay -clock $clock -max [expr {$arrival + $::env(PORT_SETUP_RESERVE)}] [get_ports $port]
+      lappend reserved [list $port $clock $arrival]
+    }
+  }
+  set chains [get_cells -quiet port_delay_*]
+  if {[llength $chains] > 0} {
+    set_dont_touch $chains
+  }
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+  if {[llength $chains] > 0} {
+    unset_dont_touch $chains
+  }
+  foreach entry $reserved {
+    lassign $entry port clock arrival
+    set_input_delay -clock $clock -max $arrival [get_ports $port]
+  }
   if {$mode eq "scan"} {
     # Input paths get their scan-mode hold from the chains behind the ports,
     # within the functional slack that the func round measured, as in the
     # clock stage.
-    # Every placed cell is locked meanwhile, so that legalization moves only
-    # the new cells, and the extracted parasitics are read again after the
-    # chains' placement estimates.
+    # The round's unchanged cells are locked meanwhile, so that legalization
+    # moves only new and resized cells, and the extracted parasitics are read
+    # again after the chains' placement estimates.
     set held {}
     foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] eq "PLACED"} {
+      set name [$inst getName]
+      if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+          && [dict get $masters $name] eq [[$inst getMaster] getName]} {
         $inst setPlacementStatus LOCKED
         lappend held $inst
       }
