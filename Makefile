@@ -26,14 +26,19 @@ four-state:
 
 -include flow/flow.mk
 -include flow/backend.mk
+-include flow/own_checks.mk
 
 # supply feed points of the sign-off configuration (generated section)
 power-sources: flow-pdn
 	PDN_DB=build/flow/3_pdn.odb SIGNOFF_CONFIG=$(CONFIG) openroad -no_init -exit scripts/power_sources.tcl
 
-# full sign-off: every stage to the GDS and views, then the whole check
+# full sign-off: every stage to the GDS and views, then the whole check and
+# the project's own layout checks, each of which must also fail on a bad input
 signoff: flow-final flow-views power-sources
-	signoff run $(CONFIG)
+	status=0; \
+	signoff run $(CONFIG) || status=1; \
+	$(MAKE) -k own-checks own-checks-bad || status=1; \
+	exit $$status
 
 # the test command of CI
 ci:
