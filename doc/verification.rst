@@ -316,10 +316,10 @@ assertions fails. ``+drop_reset=smp``, ``fec`` or
 Not checked
 -----------
 
-* Scan shift. scan_en stays 0 in every run, scan_in and scan_out are not
-  connected in the RTL, and the chains are inserted by the flow, so shift
-  is the scan simulation's job. scan_out is checked only while test_mode is
-  low.
+* Scan shift in the bench. scan_en stays 0 in every run, scan_in and
+  scan_out are not connected in the RTL, and the chains are inserted by the
+  flow, so shift is checked on the final netlist (Layout checks below).
+  scan_out is checked only while test_mode is low.
 * Gate-level timing. The bench runs without delays, on RTL and on netlists.
 * The soft stream in the latency run, whose flipped samples change the
   decisions after them. Tuning values are still compared up to the flipped
@@ -329,6 +329,166 @@ Not checked
 * The exact cycle at which a configuration write takes effect. The cases
   place every write where a span from ``C + 2`` to ``C + 22`` gives the same
   outputs.
+
+Coverage
+--------
+
+The sign-off's coverage check runs the twelve bench runs with line and branch
+coverage and requires 90% of each. CI runs it with every push (``make ci``).
+The sign-off run on the routed width-7 database, with today's RTL and bench,
+measured 98.3% of lines (1,299 of 1,321) and 98.2% of branches (543 of
+553). Most of the lines not reached are the Costas loop's integrator clamps,
+which no case drives into saturation.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 390cb7c, its last change. From there on an RTL
+change needs a reason from a report, a review or a failing test, and the
+commit that makes it names that reason.
+
+Layout checks
+-------------
+
+Sign-off does not trace the scan chains, and it does not judge the hold-buffer
+budget, the skew and insertion targets of the trees or the outline. Four short
+scripts check these on the final layout. They read the final database
+(``final.odb``), its parasitics (``final.spef``) and netlist (``final.v``), all
+written by the finishing stage, and the placed database (``4_place.odb``),
+all from ``build/flow`` unless make is given other paths (``ECO_DB``,
+``ECO_SPEF``, ``FINAL_NETLIST``, ``PLACED_DB``). ``make own-checks`` runs the
+four, ``make -k own-checks`` goes on after a failure, and ``make signoff``
+runs them after the sign-off run.
+
+Every check prints one line per item, ``PASS`` or ``FAIL``, its name, the
+figure and the limit in parentheses, and ends with a summary line::
+
+    PASS func/clk_smp/slow/skew: 0.334 ns, 1.890 to 2.224 ns (at most 0.5 ns)
+
+A check exits non-zero on any failed item, a missing input, a line it cannot
+parse or an empty result, so a check that cannot run fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - make target
+     - script
+     - limit
+   * - own-scan-shift
+     - ``scripts/scan_shift.sh``, ``tb/scan_shift_tb.sv``
+     - every chain repeats its input after exactly its length
+   * - own-hold-share
+     - ``scripts/hold_share.tcl``
+     - hold cells under 8% of the standard-cell area, each mode and corner
+   * - own-clock-tree
+     - ``scripts/clock_tree_report.tcl``
+     - skew at most 0.5 ns in clk_smp and 0.6 ns in the other clocks,
+       insertion at most 2.7 ns, each mode and corner
+   * - own-utilization
+     - ``scripts/utilization.tcl``
+     - outline 1.6:1 within 0.05, 54% at placement within 2 points
+
+Scan shift
+~~~~~~~~~~
+
+The script first walks each chain in the database, from ``scan_in[k]`` through
+buffers, delay cells, inverters and lockup latches to the ``scan_out[k]``
+gate, and writes the flop count of every chain to ``chains.txt``. A chain that
+branches, ends on another port or loops fails here. The testbench then runs
+the final netlist in Icarus with the PDK's cell and SRAM models, test_mode and
+scan_en high and scan_clk at 40 ns. It shifts a different pseudo-random
+pattern into each of the eight chains and requires the last 256 bits at each
+``scan_out`` to equal its input exactly as many edges earlier as the chain has
+flops. A lockup latch adds no cycle, because it holds its flop's value only
+through the high phase. On a miss the bench names the delay at which the
+pattern does come out, if any (one flop short is the typical sign of two
+swapped links).
+
+The cell models have no delays, so a flop deep in a tree could take its
+neighbour's new value in the same time step. That would show as a chain one
+flop short, so a race can fail the check but never pass it. Capture, the
+functional resets and the scan timing itself are not covered here. Shift and
+capture timing are part of sign-off's scan mode.
+
+Hold-buffer share
+~~~~~~~~~~~~~~~~~
+
+The share is the area of the hold cells over the standard-cell area of the
+final database. Fillers and decaps, tap cells (this kit has none) and antenna
+diodes are left out of the total, and the SRAMs are not standard cells. Hold
+repair names its cells ``hold1``, ``hold2`` and so on, and the clock stage
+names the delay chains behind the input ports ``port_delay_*``.
+
+The same cells stand in the layout at every corner, so each mode's figure is
+printed once for each corner and does not change between them. In ``func`` we
+count every hold repair cell, from the clock stage and both ECO passes,
+because the mode that asked for a cell cannot be told from its name. In
+``scan`` we count the same cells and the port delay chains, which are there
+for scan-mode hold. The figures are therefore upper bounds. We do not work out
+which cells a mode needs at a corner, that is, which would leave negative hold
+slack there if removed.
+
+Clock skew and insertion
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The script runs one OpenROAD session for each mode and corner, because a
+session with several corners loaded mixes their clock latencies. Each session
+reads the corner's Liberty files, the database, the mode's SDC with
+``clock_tree_built`` set, so that clocks are propagated, and the SPEF. It then
+removes the SDC's 5% derates, so the figures are the trees' own delays and
+contain no OCV. The sinks are every register, latch and SRAM clock pin, each
+under the clock that reaches it in that mode: clk_smp, clk_fec and pclk in
+``func``, and scan_clk over all three trees in ``scan``. Insertion delay is
+the latest arrival at a sink, counted from the clock edge at the port. Skew is
+the latest late arrival less the earliest early one over the clock's sinks.
+The session also fails when a net that drives a sink has no parasitics in the
+SPEF, which catches a SPEF from another database.
+
+The one SPEF of the finishing stage is read at every corner, so wire delays do not
+follow the corners' RC. Port-register arrivals against the mean and the clock
+slew are sign-off's, and they are not repeated here.
+
+Utilization and outline
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The die and the core must each have a width-to-height ratio of 1.6 within
+0.05, in the placed and in the final database. Utilization is the area of the
+standard cells and the SRAMs over the core area, which is how the floorplan
+sized the core for 54%. It must be within 2 points of 54% in the placed
+database, and the final figure is printed without a limit. The area of the
+standard cells over the core area that the SRAMs leave free is printed beside
+it, also without a limit. Fillers, decaps and tap cells are left out of the
+cell area. Antenna diodes, tie cells, buffers and the clock tree count.
+
+Bad inputs
+~~~~~~~~~~
+
+``make own-checks-bad`` runs every check on an input that must fail, and
+passes only when the check fails for the expected reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - expected failure
+   * - scan shift
+     - a copy of the netlist in which the first two flops swap their scan
+       inputs
+     - one or two ``chainN`` items, and nothing else
+   * - hold share
+     - a limit of 0.1%
+     - ``func/slow``
+   * - clock tree
+     - a copy of the database in which one clk_smp leaf buffer is replaced by
+       a delay cell (``sg13g2_dlygate4sd3_1``)
+     - ``func/clk_smp/slow/skew``
+   * - utilization
+     - an aspect target of 1.0
+     - ``placed/die_aspect`` or ``final/die_aspect``
+
+The scan and clock checks take about 2.5 and 3.5 minutes on the full design,
+and the other two a few seconds.
 
 Mutation check
 --------------
