@@ -87,7 +87,9 @@ $(BACKEND_BUILD)/6_route.odb: $(BACKEND_BUILD)/route.inputs $(BACKEND_BUILD)/5_c
 
 flow-route: $(BACKEND_BUILD)/6_route.odb
 
-# ECO, one session a mode
+# ECO, one session a round: func, scan, and func again, since each round
+# sees only its own mode's constraints and the scan round's repairs can cost
+# functional setup
 ECO_SETTINGS = ALLOW_CONGESTION ANTENNA_ITERATIONS ELECTRICAL_MARGIN PORT_DELAY_ECO_MARGIN PORT_SETUP_RESERVE SCAN_TREE_TOLERANCE HOLD_MARGIN SETUP_MARGIN ROUTE_THREADS FILL_CELLS CTS_BUF_DISTANCE
 $(eval $(call inputs_hash,eco,$(BACKEND_BUILD)/route.inputs $(STAGE_LIBS) flow/clock_tree.tcl \
   flow/sram_blockages.tcl flow/port_delay.tcl flow/extract.tcl flow/eco.tcl $(FUNC_SDC) $(SCAN_SDC),$(ECO_SETTINGS)))
@@ -95,14 +97,19 @@ $(eval $(call inputs_hash,eco,$(BACKEND_BUILD)/route.inputs $(STAGE_LIBS) flow/c
 $(BACKEND_BUILD)/7_eco.odb: $(BACKEND_BUILD)/eco.inputs $(BACKEND_BUILD)/6_route.odb
 	export EXTRACT_INPUT=$(BACKEND_BUILD)/6_route.odb EXTRACT_OUTPUT=$(BACKEND_BUILD)/6_route.spef; \
 	  $(call run_stage,flow/extract.tcl,extract_route)
-	export ECO_MODE=func ECO_INPUT=$(BACKEND_BUILD)/6_route.odb ECO_SPEF=$(BACKEND_BUILD)/6_route.spef \
-	  ECO_OUTPUT=$(BACKEND_BUILD)/7_eco_func.odb; \
+	export ECO_MODE=func ECO_NAME=func ECO_INPUT=$(BACKEND_BUILD)/6_route.odb ECO_SPEF=$(BACKEND_BUILD)/6_route.spef \
+	  ECO_DRC_INPUT=$(BACKEND_BUILD)/route_drc.rpt ECO_OUTPUT=$(BACKEND_BUILD)/7_eco_func.odb; \
 	  $(call run_stage,flow/eco.tcl,eco_func)
 	export EXTRACT_INPUT=$(BACKEND_BUILD)/7_eco_func.odb EXTRACT_OUTPUT=$(BACKEND_BUILD)/7_eco_func.spef; \
 	  $(call run_stage,flow/extract.tcl,extract_eco_func)
-	export ECO_MODE=scan ECO_INPUT=$(BACKEND_BUILD)/7_eco_func.odb ECO_SPEF=$(BACKEND_BUILD)/7_eco_func.spef \
-	  ECO_OUTPUT=$@; \
+	export ECO_MODE=scan ECO_NAME=scan ECO_INPUT=$(BACKEND_BUILD)/7_eco_func.odb ECO_SPEF=$(BACKEND_BUILD)/7_eco_func.spef \
+	  ECO_DRC_INPUT=$(BACKEND_BUILD)/eco_func_drc.rpt ECO_OUTPUT=$(BACKEND_BUILD)/7_eco_scan.odb; \
 	  $(call run_stage,flow/eco.tcl,eco_scan)
+	export EXTRACT_INPUT=$(BACKEND_BUILD)/7_eco_scan.odb EXTRACT_OUTPUT=$(BACKEND_BUILD)/7_eco_scan.spef; \
+	  $(call run_stage,flow/extract.tcl,extract_eco_scan)
+	export ECO_MODE=func ECO_NAME=func2 ECO_INPUT=$(BACKEND_BUILD)/7_eco_scan.odb ECO_SPEF=$(BACKEND_BUILD)/7_eco_scan.spef \
+	  ECO_DRC_INPUT=$(BACKEND_BUILD)/eco_scan_drc.rpt ECO_OUTPUT=$@; \
+	  $(call run_stage,flow/eco.tcl,eco_func2)
 
 flow-eco: $(BACKEND_BUILD)/7_eco.odb
 

@@ -1,4 +1,4 @@
-# Routed ECO of one mode: repair what extraction shows, reroute what changed
+# Routed ECO round of one mode: repair what extraction shows, reroute what changed
 
 source flow/common.tcl
 source flow/clock_tree.tcl
@@ -6,6 +6,7 @@ source flow/sram_blockages.tcl
 source flow/port_delay.tcl
 set backend_build $::env(BACKEND_BUILD)
 set mode $::env(ECO_MODE)
+set round_name $::env(ECO_NAME)
 read_db $::env(ECO_INPUT)
 set ::clock_tree_built 1
 read_mode_sdc $::env([string toupper $mode]_SDC)
@@ -75,8 +76,67 @@ proc net_signatures {block} {
 }
 
 # The detailed router's last report on the input database
-set routing_report [dict get [list func $backend_build/route_drc.rpt scan $backend_build/eco_func_drc.rpt] $mode]
+set routing_report $::env(ECO_DRC_INPUT)
 set marked_by_router [expr {[file exists $routing_report] && [file size $routing_report] > 0}]
+
+# Clock nets over the fanout limit
+# The tree builder gave pclk's root buffer 32 loads against Liberty's limit
+# of 8. Such a net is split among new clock buffers, one for each group of up
+# to 8 loads by position, which adds a stage to that tree. In a func round
+# one scan pad of the tree comes out for it, since a pad is the same stage;
+# the scan round then balances the trees by measurement.
+proc split_clock_nets {roots} {
+  set block [ord::get_db_block]
+  set limit $::env(CTS_CLUSTER_SIZE)
+  set split 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] <= $limit} {
+      continue
+    }
+    set sorted [lsort -command {apply {{a b} {
+      set pa [[$a getInst] getLocation]
+      set pb [[$b getInst] getLocation]
+      expr {[lindex $pa 0] + [lindex $pa 1] < [lindex $pb 0] + [lindex $pb 1] ? -1 : 1}
+    }}} $loads]
+    set index 0
+    for {set first 0} {$first < [llength $sorted]} {incr first $limit} {
+      set group [lrange $sorted $first [expr {$first + $limit - 1}]]
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $group {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set count [llength $group]
+      insert_clock_buffer $group [$inst getName]_split_$index \
+        [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+      incr index
+    }
+    puts "ECO: [$net getName] had [llength $loads] loads, split among $index buffers"
+    incr split
+    if {$::mode eq "scan"} {
+      continue
+    }
+    foreach mux $roots {
+      if {[string match "*_[[[$mux findITerm X] getNet] getName]*" [$inst getName]]
+          && [remove_scan_pad $mux]} {
+        puts "ECO: one scan pad of [$mux getName] removed"
+      }
+    }
+  }
+  return $split
+}
 
 # One round, on the input's extracted parasitics
 if {[violations] || [scan_imbalance $roots] || $marked_by_router} {
@@ -90,6 +150,7 @@ if {[violations] || [scan_imbalance $roots] || $marked_by_router} {
   remove_fillers
   set sram_blockages [add_sram_blockages]
   global_route -start_incremental
+  split_clock_nets $roots
 
   # Nets left with violations by the routing stage are ripped up and routed
   # again from global route. Reconnecting a pin marks the net as changed
@@ -217,6 +278,9 @@ if {[violations] || [scan_imbalance $roots] || $marked_by_router} {
   }
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) \
     -max_buffer_percent 20
+  # A hold cell far from its load can leave a slow edge at the end of a long
+  # wire, as at the FIFO SRAM's data pins, which face away from the writer.
+  repair_design -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRICAL_MARGIN)
   if {$mode eq "scan"} {
     unset_path_exceptions -hold -from [all_inputs]
   } else {
@@ -258,7 +322,7 @@ if {[violations] || [scan_imbalance $roots] || $marked_by_router} {
   puts "ECO: $changed nets rerouted"
   global_route -end_incremental {*}$congestion
   set_thread_count $::env(ROUTE_THREADS)
-  detailed_route -output_drc $backend_build/eco_${mode}_drc.rpt -verbose 1
+  detailed_route -output_drc $backend_build/eco_${round_name}_drc.rpt -verbose 1
   set_thread_count $::env(NUM_CORES)
 
   # The rerouted nets can break antenna rules again.
@@ -268,7 +332,7 @@ if {[violations] || [scan_imbalance $roots] || $marked_by_router} {
     repair_antennas sg13g2_antennanp {*}$congestion
     global_connect
     set_thread_count $::env(ROUTE_THREADS)
-    detailed_route -output_drc $backend_build/eco_${mode}_drc.rpt -verbose 1
+    detailed_route -output_drc $backend_build/eco_${round_name}_drc.rpt -verbose 1
     set_thread_count $::env(NUM_CORES)
   }
   remove_sram_blockages $sram_blockages
@@ -278,6 +342,6 @@ if {[violations] || [scan_imbalance $roots] || $marked_by_router} {
 }
 
 check_placement
-check_antennas -report_file $backend_build/eco_${mode}_antennas.rpt
+check_antennas -report_file $backend_build/eco_${round_name}_antennas.rpt
 report_design_area
 write_db $::env(ECO_OUTPUT)
