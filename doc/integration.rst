@@ -44,7 +44,11 @@ integrator's.
 Hand-off views
 --------------
 
-``make views`` writes the GDS, the LEF abstract, Liberty at the slow, typical
-and fast corners, the scan netlist, SPEF and the SDC of both modes into
-``build/views/``. The hold-buffer report lists, for each mode and corner, the
-area of cells added for hold against the standard-cell area.
+``make flow-views`` writes the GDS (``final.gds``), the LEF abstract
+(``icecap_crx.lef``), Liberty at the slow, typical and fast corners
+(``icecap_crx_slow.lib`` and so on, each written in a session with only its
+corner loaded), the scan netlist (``final.v``), SPEF and the SDC of both modes
+into ``build/views/``. ``make own-hold-share`` lists, for each mode and corner,
+the area of cells added for hold against the standard-cell area. The views of
+run ``signoff-w6-eco3`` come from a layout that still misses func setup and
+scan hold (see the README), so they are for trial integration only.

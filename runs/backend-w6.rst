@@ -113,3 +113,115 @@ detailed routing replace.
 
    Total          1672980        439144           26.25%             0 /  0 /  0
    [INFO GRT-0018] Total wirelength: 4427755 um
+
+Detailed route
+--------------
+
+The detailed router (10 threads) started from 18,598 markers and ended at 0
+after its iterations. The one antenna net that remained took one repair
+round and a second detailed route, which also ended at 0. The first routed
+database was written 70 minutes after the clock stage.
+
+ECO rounds
+----------
+
+Each round reads the extraction of the database before it and sees only its
+own mode's constraints. The first two rounds ran with the ECO of commit
+7e2e97d, the third with that of 034bfdf, which added it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - found (extracted)
+     - changes
+     - rerouted nets
+   * - func
+     - setup -0.270 ns, hold +0.017 ns, 24 slew and 6 load misses
+     - 20 buffers, 18 cells resized, 9 hold buffers, setup repaired with
+       inputs 0.5 ns late
+     - 88, then one antenna round (2 nets)
+   * - scan
+     - hold -0.256 ns (input paths), 14 slew and 1 load misses, tree
+       means 2.580, 2.598 and 2.623 ns
+     - 15 buffers, 34 cells added to the input chains
+     - 94
+   * - func2
+     - setup -0.923 ns, hold +0.052 ns, 14 slew misses
+     - pclk's root net (32 loads) split among 4 buffers and one pclk scan
+       pad removed, 43 cells resized
+     - 65
+
+Every round ended with no router marker and no antenna violation.
+
+Sign-off after the first two rounds
+-----------------------------------
+
+The full sign-off run on the database of the func and scan rounds passed 27
+checks, among them drc (54 minutes), lvs, routing, antenna, rtl, gatesim on
+the synthesized and the final netlist, crossings, clocks, power (108.4 mW)
+and ir. It failed two:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -1.2751 ns, u_apb_regs.u_mirror.cfg_loaded$_DFFE_PN0P_/Q
+        to u_interpolator.g_lane[3].mid_c1[17]$_DFF_PN0_/D; 325 of 12780 endpoints miss
+   fail hold/scan/fast_1p32V_m40C: -0.020183 ns, scan_in[6] to
+        u_vv_estimator.u_queue.g_entry[12].value_q[16]$_DFF_P_/SCD; 2 of 19045 endpoints miss
+   fail slew/func/slow_1p08V_125C: 32 pins over; worst u_fifo_ram.u_sram/A_DIN[14] 1.42 ns (at most 0.5952)
+   fail capacitance/func/slow_1p08V_125C: 3 pins over; worst u_bank1_q.u_sram/A_DOUT[27] 70.76 fF (at most 64)
+   fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_0_pclk_root/X 32 (at most 8)
+
+The setup path runs through two sg13g2_buf_1 fanout buffers that the scan
+round's electrical repair had added (0.73 and 0.71 ns, slews of 0.90 and
+0.51 ns), which only func constraints would have kept strong. The FIFO SRAM's
+data pins are driven by hold cells that the scan round placed north of the
+SRAM, where the writer is, while the pins face south, and electrical repair
+had run before hold repair. The pclk tree's root was built with 32 loads.
+These three causes led to the third round (func2), electrical repair after
+hold repair, and the clock net split.
+
+Sign-off after the third round
+------------------------------
+
+The second full run, on the final database of all three rounds
+(``signoff-w6-eco3``), passed everything that the first passed, and the
+misses shrank:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - func, scan
+     - func, scan, func2
+   * - setup, func, slow
+     - -1.275 ns, 325 endpoints
+     - -0.406 ns, 99 endpoints (TNS -12.56)
+   * - hold, scan, fast
+     - -0.020 ns, 2 endpoints
+     - -0.060 ns, 2 endpoints (soft_ready)
+   * - fanout, pclk root
+     - 32 loads
+     - met
+   * - slew, FIFO SRAM data pins
+     - 1.42 ns
+     - 1.42 ns
+   * - load, bank SRAM outputs
+     - 70.8 fF
+     - 70.8 fF
+   * - ports without buffer
+     - 79
+     - 79
+
+The third round's electrical repair found the FIFO data nets over no limit in
+its own extraction, so the slews stand. The worst setup path now runs through
+the derotator's sine table (runs/backend-w6-paths.rst). The ports have had no
+buffer since placement: the placement stage never inserts them. The own
+checks on this database all passed: 8 of 8 scan chains, hold cells 1.19%
+(func) and 1.91% (scan) of the standard-cell area, 30 of 30 clock items
+(clk_smp 2.132 ns insertion and 0.373 ns skew at the slow corner, without
+derates), and utilization (59.8% final with the SRAMs).
+
+Not run: the strict antenna deck of the closing notes, the scan-mode tree
+means at the typical and fast corners, and another ECO round against
+sign-off's maximum RC, for which the session had no time left.

@@ -99,3 +99,63 @@ um2 (for synthesis with the ABC buffers that the floorplan removes).
      - 12
      -
      - backend-global-route.rst
+   * - backend-w7-signoff (routed, and after func and scan ECO rounds)
+     - b52e8c2
+     - full sign-off, width-7 netlist against width-6 RTL
+     - -1.547, then -0.918
+     -
+     - -0.952, then -0.379 (scan)
+     -
+     - 8 (M2.b, M3.b)
+     - 1,169,300 cells
+     - backend-eco-first.rst
+   * - place-w6b (FIFO SRAM 30 um off the east edge)
+     - f28524b
+     - placement
+     - -0.05
+     -
+     -
+     -
+     -
+     - 1,410,361
+     - backend-w6.rst
+   * - cts-w6 (two sessions, input delay chains)
+     - b577a45
+     - clock tree
+     - 0.00
+     - 0.00
+     - 0.05 (func), -0.26 (scan)
+     -
+     -
+     - 1,506,330
+     - backend-w6.rst
+   * - route-w6
+     - b577a45
+     - detailed route, antennas repaired
+     - -0.88 (global route estimate)
+     -
+     - -0.10
+     - 0
+     - 0
+     - 1,507,332
+     - backend-w6.rst
+   * - signoff-w6-eco2 (ECO rounds func, scan)
+     - 7e2e97d
+     - full sign-off, 27 checks pass
+     - -1.275
+     -
+     - -0.020 (scan)
+     - 0
+     - 0
+     - 1,508,585
+     - backend-w6.rst
+   * - signoff-w6-eco3 (ECO rounds func, scan, func)
+     - 034bfdf
+     - full sign-off
+     - -0.406
+     - -12.56
+     - -0.060 (scan)
+     - 0
+     - see record
+     - 1,508,879
+     - backend-w6.rst, backend-w6-paths.rst
