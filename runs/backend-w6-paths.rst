@@ -14,11 +14,49 @@ of the clock trees are left out. Worst slack per mode:
    * - func
      - -0.406 ns, u_derotator.pin_index_q[9] to u_derotator.cos_value_q[14]
        (99 of 12,780 endpoints miss)
-     - +0.267 ns (fast), u_presetn_sync.sync_stage2 to u_apb_regs.prdata[10]
+     - +0.038 ns (fast), u_bank_writer.bank_write_enable[0] to u_bank0_q.u_sram/A_WEN
    * - scan
-     - +13.356 ns, rst_smp_n to u_interpolator.g_lane[3].mid_c1[2]
+     - +11.523 ns, scan_en to a clock gate's SCE in the estimate queue
      - -0.060 ns (fast), soft_ready to u_soft_fifo.u_read_side.soft_valid
        (2 of 19,045 endpoints miss)
+
+Slack per mode and corner
+-------------------------
+
+Worst setup and hold slack in ns, from the same run's report. Only func setup
+at the slow corner and scan hold at the fast corner miss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup
+     - hold
+   * - func
+     - slow_1p08V_125C
+     - -0.406
+     - +0.175
+   * - func
+     - typ_1p20V_25C
+     - +1.872
+     - +0.105
+   * - func
+     - fast_1p32V_m40C
+     - +2.702
+     - +0.038
+   * - scan
+     - slow_1p08V_125C
+     - +11.523
+     - +0.115
+   * - scan
+     - typ_1p20V_25C
+     - +14.519
+     - +0.009
+   * - scan
+     - fast_1p32V_m40C
+     - +16.251
+     - -0.060
 
 Func setup, slow corner
 -----------------------

@@ -28,6 +28,8 @@ DRC-clean GDS with the hand-off views, and the full sign-off run on it
 stand in [signoff/pending](signoff/pending) with figures and causes. The RTL
 is frozen at commit 390cb7c, and CI runs the coverage check. Figures below
 name their run and commit; [runs/table.rst](runs/table.rst) lists every run.
+[runs/signoff.csv](runs/signoff.csv) holds the main figures of that run, written
+by `signoff run signoff/icecap_crx.toml --record` for sign-off's record check.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -38,17 +40,17 @@ name their run and commit; [runs/table.rst](runs/table.rst) lists every run.
 | equivalence | final netlist equal to the RTL | 84 of 84 outputs, all registers and SRAM inputs proved | signoff-w6-eco3, 034bfdf |
 | size | 32,000 cells planned; 64,000 in the limits file, which sign-off reads as the plan and passes up to 96,000 | 64,125 cells, buffers and ties aside, 125 over 64,000 | signoff-w6-eco3, 034bfdf |
 | outline | 1.6:1, 54% at start | die 2,018.4 x 1,262.5 um, core 2,010.7 x 1,255.0 um, 54.0% at synthesis, 55.9% placed, 59.8% final | place-w6b, f28524b; own utilization check |
-| setup, slow corner | met in both modes | func -0.406 ns (TNS -12.56, 99 endpoints); scan +13.36 ns | signoff-w6-eco3, 034bfdf |
-| hold, every corner | met in both modes | func +0.267 ns (fast); scan -0.060 ns (fast, soft_ready, 2 endpoints) | signoff-w6-eco3, 034bfdf |
+| setup, slow corner | met in both modes | func -0.406 ns (TNS -12.56, 99 endpoints); scan +11.52 ns | signoff-w6-eco3, 034bfdf |
+| hold, every corner | met in both modes | func +0.038 ns (fast); scan -0.060 ns (fast, soft_ready, 2 endpoints) | signoff-w6-eco3, 034bfdf |
 | electrical | Liberty limits, port buffers | FIFO SRAM data pins up to 1.42 ns slew, bank SRAM outputs up to 70.8 fF, 79 ports without buffer | signoff-w6-eco3, 034bfdf |
 | hold cells | under 8% of standard-cell area | 1.19% func, 1.91% scan (with input chains) | own hold-share check, 034bfdf |
 | skew, no derates | 0.5 ns clk_smp, 0.6 ns others | clk_smp 0.373, clk_fec 0.036, pclk 0.031, scan_clk 0.373 over all three trees (slow) | own clock check, 034bfdf |
 | insertion delay | at most 2.7 ns | clk_smp 2.132, scan_clk 2.259 (slow) | own clock check, 034bfdf |
 | scan chains | shift through all eight | 8 of 8 (777 to 778 flops, 5 lockup latches) | own scan shift check, 034bfdf |
 | routing | no overflow, no violation | 0 overflow at global route, 0 router markers, 0 antenna nets | route-w6, signoff-w6-eco3 |
-| DRC, LVS | clean | DRC_RESULT | signoff-w6-eco3, 034bfdf |
-| power | none given | POWER_RESULT mW, workload, typical corner | signoff-w6-eco3, 034bfdf |
-| static IR drop | 2% per rail | IR_RESULT | signoff-w6-eco3, 034bfdf |
+| DRC, LVS | clean | DRC clean (862 KLayout rules, no marker), LVS clean, the SRAMs as the kit's black boxes; density not checked | signoff-w6-eco3, 034bfdf |
+| power | none given | 108.4 mW, workload, typical corner | signoff-w6-eco3, 034bfdf |
+| static IR drop | 2% per rail | VDD 0.139% (1.67 mV), VSS 0.133% (1.59 mV) | signoff-w6-eco3, 034bfdf |
 
 Closed: the specification and interface, the design review (22 cases), the
 bit-exact model with its closed-loop plant, the whole RTL at size, the
