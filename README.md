@@ -119,7 +119,7 @@ It runs the sign-off function checks (lock, design, bench, coverage,
 mutants), the
 four-state check and its deliberate failure, the flow from synthesis through
 placement with the floorplan and scan check, and the early sign-off on the
-placed database. From a clean clone it took 16 min 48 s at commit b500790. Other
+placed database. From a clean clone it took 19 min 52 s at commit b9657c2. Other
 targets:
 
 | target | what it does |
