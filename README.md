@@ -36,6 +36,7 @@ by `signoff run signoff/icecap_crx.toml --record` for sign-off's record check.
 | throughput | at least 3,996 symbols per 1,000 clk_smp cycles | 4,000 | bench `workload`, 034bfdf |
 | ADC pins to tuning pins | at most 8 clk_smp cycles | 8, worst of 40 trials | bench `latency`, 034bfdf |
 | bench against model | bit-exact | 12 of 12 runs, RTL and both netlists (gatesim) | signoff-w6-eco3, 034bfdf |
+| mutants | 85% overall, 70% in control | 28 of 30 (2 proved equivalent), 16 of 20 (1 proved equivalent) | signoff-w6-eco3, 034bfdf |
 | coverage | 90% of lines and branches | 98.3% lines, 98.2% branches | sign-off coverage, RTL 390cb7c |
 | equivalence | final netlist equal to the RTL | 84 of 84 outputs, all registers and SRAM inputs proved | signoff-w6-eco3, 034bfdf |
 | size | 32,000 cells planned; 64,000 in the limits file, which sign-off reads as the plan and passes up to 96,000 | 64,125 cells, buffers and ties aside, 125 over 64,000 | signoff-w6-eco3, 034bfdf |
@@ -56,7 +57,9 @@ Closed: the specification and interface, the design review (22 cases), the
 bit-exact model with its closed-loop plant, the whole RTL at size, the
 testbench with both figures, the four-state check, coverage in CI, RTL freeze,
 the constraints of both modes, the flow from synthesis to GDS and views, the
-project's own layout checks, and CI.
+project's own layout checks, and CI. The nets that global routing led across
+the FIFO SRAM (``flow-fifo-crossing``) go round it since the SRAM stands 30 um
+off the east edge (0 overflow in ``route-w6``).
 
 Open:
 
