@@ -146,8 +146,11 @@ module fifo_read_side
     end
   end
 
+  // A word from the SRAM is written at the tail even when it bypasses the
+  // buffer, into a slot that is then free, so that soft_ready stays out of
+  // the buffer's write enables.
   always_ff @(posedge clk_fec) begin
-    if (push) begin
+    if (ram_valid) begin
       buffer_data[buffer_tail] <= ram_data;
     end
   end
