@@ -45,7 +45,15 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export SCAN_TREE_TOLERANCE = 0.06
 export ELECTRICAL_MARGIN = 20
 export PORT_DELAY_ECO_MARGIN = 0.1
-export PORT_SETUP_RESERVE = 0.5
+# Setup reserve of the input paths in the func rounds, which the scan round's
+# input chains then use. With 0.5, soft_ready kept a scan-mode hold miss of
+# -0.060 ns (run signoff-w6-eco3); the clock stage asks 1.77 ns of delay for
+# it and leaves 1.12 ns of functional headroom.
+export PORT_SETUP_RESERVE = 1.0
+# Setup margin of the ECO rounds: inside a round, new and resized nets are
+# timed without their wires (EST-0027). In run signoff-w6-eco3 the last round
+# reported -0.001 ns after repair, and the extraction of its result -0.120 ns.
+export ECO_SETUP_MARGIN = 0.15
 
 export FLOW_BUILD BACKEND_BUILD PLACED_DB VIEWS
 
@@ -90,9 +98,9 @@ flow-route: $(BACKEND_BUILD)/6_route.odb
 # ECO, one session a round: func, scan, and func again, since each round
 # sees only its own mode's constraints and the scan round's repairs can cost
 # functional setup
-ECO_SETTINGS = ALLOW_CONGESTION ANTENNA_ITERATIONS ELECTRICAL_MARGIN PORT_DELAY_ECO_MARGIN PORT_SETUP_RESERVE SCAN_TREE_TOLERANCE HOLD_MARGIN SETUP_MARGIN ROUTE_THREADS FILL_CELLS CTS_BUF_DISTANCE
+ECO_SETTINGS = ALLOW_CONGESTION ANTENNA_ITERATIONS ELECTRICAL_MARGIN PORT_DELAY_ECO_MARGIN PORT_SETUP_RESERVE SCAN_TREE_TOLERANCE HOLD_MARGIN ECO_SETUP_MARGIN ROUTE_THREADS FILL_CELLS CTS_BUF_DISTANCE
 $(eval $(call inputs_hash,eco,$(BACKEND_BUILD)/route.inputs $(STAGE_LIBS) flow/clock_tree.tcl \
-  flow/sram_blockages.tcl flow/port_delay.tcl flow/extract.tcl flow/eco.tcl $(FUNC_SDC) $(SCAN_SDC),$(ECO_SETTINGS)))
+  flow/sram_blockages.tcl flow/port_delay.tcl flow/parasitics.tcl flow/extract.tcl flow/eco.tcl $(FUNC_SDC) $(SCAN_SDC),$(ECO_SETTINGS)))
 
 $(BACKEND_BUILD)/7_eco.odb: $(BACKEND_BUILD)/eco.inputs $(BACKEND_BUILD)/6_route.odb
 	export EXTRACT_INPUT=$(BACKEND_BUILD)/6_route.odb EXTRACT_OUTPUT=$(BACKEND_BUILD)/6_route.spef; \
@@ -114,7 +122,7 @@ $(BACKEND_BUILD)/7_eco.odb: $(BACKEND_BUILD)/eco.inputs $(BACKEND_BUILD)/6_route
 flow-eco: $(BACKEND_BUILD)/7_eco.odb
 
 # Final database, netlist and GDS
-$(eval $(call inputs_hash,final,$(BACKEND_BUILD)/eco.inputs flow/finish.tcl flow/stream.py,))
+$(eval $(call inputs_hash,final,$(BACKEND_BUILD)/eco.inputs flow/finish.tcl flow/parasitics.tcl flow/stream.py,))
 
 $(BACKEND_BUILD)/final.gds: $(BACKEND_BUILD)/final.inputs $(BACKEND_BUILD)/7_eco.odb
 	$(call run_stage,flow/finish.tcl,finish)

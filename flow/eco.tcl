@@ -4,6 +4,7 @@ source flow/common.tcl
 source flow/clock_tree.tcl
 source flow/sram_blockages.tcl
 source flow/port_delay.tcl
+source flow/parasitics.tcl
 set backend_build $::env(BACKEND_BUILD)
 set mode $::env(ECO_MODE)
 set round_name $::env(ECO_NAME)
@@ -14,8 +15,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dllr* sg13g2_dlh*}]
 
 set block [ord::get_db_block]
-read_spef -corner slow $::env(ECO_SPEF)
-read_spef -corner fast $::env(ECO_SPEF)
+read_rc_corners $::env(ECO_SPEF)
 
 # Rerouted nets may cross the bank channels, which overflow at global route.
 set congestion {}
@@ -138,6 +138,33 @@ proc split_clock_nets {roots} {
   return $split
 }
 
+# New cells that drive an SRAM pin go to that pin; detailed placement then
+# finds them a legal site nearby. Returns the number moved.
+proc macro_loads_near {masters} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $masters [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$output getNet] getITerms] {
+        if {[$load isInputSignal] && [[[$load getInst] getMaster] isBlock]} {
+          set box [$load getBBox]
+          $inst setLocation [$box xMin] [expr {[$box yMin] - 2000}]
+          incr moved
+          break
+        }
+      }
+    }
+  }
+  puts "ECO: $moved new cells moved to the SRAM pins they drive"
+  return $moved
+}
+
 # One round, on the input's extracted parasitics
 if {[violations] || [scan_imbalance $roots] || $marked_by_router} {
   set before [net_signatures $block]
@@ -200,8 +227,7 @@ if {[violations] || [scan_imbalance $roots] || $marked_by_router} {
     }
     scan_imbalance $roots
     global_connect
-    read_spef -corner slow $::env(ECO_SPEF)
-    read_spef -corner fast $::env(ECO_SPEF)
+    read_rc_corners $::env(ECO_SPEF)
   }
 
   # Repair
@@ -216,8 +242,8 @@ if {[violations] || [scan_imbalance $roots] || $marked_by_router} {
       lappend multiplexers $inst
     }
   }
-  # Sign-off reads slews and loads with maximum RC (+12%) and the late
-  # derate, so repair aims below the limits by a margin.
+  # The round reads maximum RC at the slow corner, as sign-off does; the
+  # margin covers the late derate and the nets that change in the round.
   repair_design -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRICAL_MARGIN)
 
   # Setup reserve at the inputs
@@ -243,7 +269,7 @@ if {[violations] || [scan_imbalance $roots] || $marked_by_router} {
   if {[llength $chains] > 0} {
     set_dont_touch $chains
   }
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
   if {[llength $chains] > 0} {
     unset_dont_touch $chains
   }
@@ -272,14 +298,17 @@ if {[violations] || [scan_imbalance $roots] || $marked_by_router} {
     foreach inst $held {
       $inst setPlacementStatus PLACED
     }
-    read_spef -corner slow $::env(ECO_SPEF)
-    read_spef -corner fast $::env(ECO_SPEF)
+    read_rc_corners $::env(ECO_SPEF)
     set_false_path -hold -from [all_inputs]
   }
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) \
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) \
     -max_buffer_percent 20
   # A hold cell far from its load can leave a slow edge at the end of a long
-  # wire, as at the FIFO SRAM's data pins, which face away from the writer.
+  # wire, as at the FIFO SRAM's data pins, which face away from the writer:
+  # in run signoff-w6-eco3 they had slews up to 1.42 ns against 0.595. Each
+  # new cell that drives an SRAM pin is moved beside that pin, and the long
+  # wire is left to the stronger driver ahead of it.
+  macro_loads_near $masters
   repair_design -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRICAL_MARGIN)
   if {$mode eq "scan"} {
     unset_path_exceptions -hold -from [all_inputs]

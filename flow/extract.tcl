@@ -3,7 +3,7 @@
 # Extraction rewrites the database's wires into its own segments, which the
 # detailed router then rejects (DRT-1010), so no routing stage extracts
 # in its own session.
+source flow/parasitics.tcl
 read_db $::env(EXTRACT_INPUT)
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(EXTRACT_OUTPUT)
+extract_kit_parasitics $::env(EXTRACT_OUTPUT)
+write_rc_corners $::env(EXTRACT_OUTPUT)

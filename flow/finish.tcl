@@ -22,6 +22,5 @@ write_db $backend_build/final.odb
 write_def $backend_build/final.def
 write_verilog -remove_cells $::env(FILL_CELLS) $backend_build/final.v
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $backend_build/final.spef
+source flow/parasitics.tcl
+extract_kit_parasitics $backend_build/final.spef

@@ -79,7 +79,7 @@ flow-pdn: $(FLOW_BUILD)/3_pdn.odb
 
 # Placement
 PLACE_SETTINGS = PLACE_DENSITY SETUP_MARGIN SCAN_ENABLE_BUDGET SCAN_CHAINS LOCKUP_CELL SCAN_OUT_GATE SYNC_FIRST_STAGE
-$(eval $(call inputs_hash,place,$(FLOW_BUILD)/pdn.inputs $(STAGE_LIBS) flow/place.tcl \
+$(eval $(call inputs_hash,place,$(FLOW_BUILD)/pdn.inputs $(STAGE_LIBS) flow/place.tcl flow/port_buffers.tcl \
   flow/scan_stitch.tcl $(FUNC_SDC),$(PLACE_SETTINGS)))
 
 $(FLOW_BUILD)/4_place.odb: $(FLOW_BUILD)/place.inputs $(FLOW_BUILD)/3_pdn.odb

@@ -25,6 +25,8 @@ estimate_parasitics -placement
 repair_design
 
 source flow/scan_stitch.tcl
+source flow/port_buffers.tcl
+port_buffers_insert sg13g2_buf_4 {clk_smp clk_fec pclk scan_clk}
 global_connect
 read_flow_constraints
 estimate_parasitics -placement
