@@ -28,6 +28,10 @@ four-state:
 -include flow/backend.mk
 -include flow/own_checks.mk
 
+# The back end starts from the placed database, which flow.mk builds in a
+# make of its own, so each back-end target brings it up to date first.
+flow-cts flow-route flow-eco flow-final flow-views: flow-place
+
 # supply feed points of the sign-off configuration (generated section)
 power-sources: flow-pdn
 	PDN_DB=build/flow/3_pdn.odb SIGNOFF_CONFIG=$(CONFIG) openroad -no_init -exit scripts/power_sources.tcl
