@@ -138,31 +138,108 @@ proc split_clock_nets {roots} {
   return $split
 }
 
-# New cells that drive an SRAM pin go to that pin; detailed placement then
-# finds them a legal site nearby. Returns the number moved.
-proc macro_loads_near {masters} {
+# Buffers and delay cells that drive an SRAM input pin from afar go beside
+# that pin; detailed placement then finds them a legal site nearby. The SRAM
+# pins face south, and the clock stage's hold repair left delay cells on the
+# writer's side, north of the FIFO SRAM, 150 um of wire from its data pins.
+# Returns the number moved.
+proc macro_loads_near {} {
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set far [expr {$::env(MACRO_DRIVER_DISTANCE) * $dbu}]
   set moved 0
   foreach inst [$block getInsts] {
-    if {[dict exists $masters [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} {
+    if {[$inst getPlacementStatus] ne "PLACED" || [$inst isDoNotTouch]
+        || ![string match {sg13g2_[bd][ul][fy]*} [[$inst getMaster] getName]]} {
       continue
     }
-    foreach output [$inst getITerms] {
-      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
-        continue
-      }
-      foreach load [[$output getNet] getITerms] {
-        if {[$load isInputSignal] && [[[$load getInst] getMaster] isBlock]} {
-          set box [$load getBBox]
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"
+        || [[$output getNet] getSigType] eq "CLOCK" || [llength [[$output getNet] getITerms]] != 2} {
+      continue
+    }
+    foreach load [[$output getNet] getITerms] {
+      if {[$load isInputSignal] && [[[$load getInst] getMaster] isBlock]} {
+        set box [$load getBBox]
+        lassign [$inst getLocation] x y
+        if {abs($x - [$box xMin]) + abs($y - [$box yMin]) > $far} {
           $inst setLocation [$box xMin] [expr {[$box yMin] - 2000}]
           incr moved
-          break
         }
+        break
       }
     }
   }
-  puts "ECO: $moved new cells moved to the SRAM pins they drive"
+  puts "ECO: $moved buffers and delay cells moved beside the SRAM pins they drive"
   return $moved
+}
+
+# Buffers at SRAM pins over the slew or capacitance limit
+# repair_design finds these on the extracted nets but cannot mend them in a
+# round (it times its own changes without wires, EST-0027): in run
+# signoff-w6-eco3 FIFO A_DIN pins kept slews up to 1.42 ns (limit 0.595) and
+# bank A_DOUT pins loads up to 70.8 fF (limit 64). An input pin over its
+# slew limit gets a buffer beside it, which alone drives it; an output pin
+# over its load limit drives one buffer beside it, which takes its loads.
+# Returns the number of buffers added.
+proc macro_pin_buffers {master} {
+  set block [ord::get_db_block]
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> inst_name pin_name]} {
+      set inst [$block findInst $inst_name]
+      if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+        dict set pins $inst_name/$pin_name [list $inst $pin_name]
+      }
+    }
+  }
+  set added 0
+  dict for {name entry} $pins {
+    lassign $entry inst pin_name
+    set iterm [$inst findITerm $pin_name]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    # A driver that was just moved beside an input pin needs no buffer there.
+    set driver [$net getFirstOutput]
+    if {[$iterm isInputSignal] && $driver ne "NULL"} {
+      lassign [[$driver getInst] getLocation] x y
+      if {abs($x - [$box xMin]) + abs($y - [$box yMin]) <= $::env(MACRO_DRIVER_DISTANCE) * [$block getDbUnitsPerMicron]} {
+        continue
+      }
+    }
+    set safe [regsub -all {[^A-Za-z0-9_]} $name _]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] macro_pin_buffer_$safe]
+    set inner [odb::dbNet_create $block macro_pin_buffer_${safe}_net]
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $inner
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $inner
+    } else {
+      foreach load [$net getITerms] {
+        if {$load ne $iterm} {
+          $load disconnect
+          $load connect $inner
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        error "macro pin $name drives port [$bterm getName]"
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $inner
+    }
+    $buffer setLocation [$box xMin] [expr {[$box yMin] - 2000}]
+    $buffer setPlacementStatus PLACED
+    incr added
+  }
+  puts "ECO: $added buffers at SRAM pins over their slew or load limit"
+  return $added
 }
 
 # One round, on the input's extracted parasitics
@@ -306,10 +383,11 @@ if {[violations] || [scan_imbalance $roots] || $marked_by_router} {
   # A hold cell far from its load can leave a slow edge at the end of a long
   # wire, as at the FIFO SRAM's data pins, which face away from the writer:
   # in run signoff-w6-eco3 they had slews up to 1.42 ns against 0.595. Each
-  # new cell that drives an SRAM pin is moved beside that pin, and the long
-  # wire is left to the stronger driver ahead of it.
-  macro_loads_near $masters
+  # buffer or delay cell that drives an SRAM pin from afar is moved beside
+  # that pin, and the long wire is left to the cell ahead of it.
+  macro_loads_near
   repair_design -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRICAL_MARGIN)
+  macro_pin_buffers sg13g2_buf_4
   if {$mode eq "scan"} {
     unset_path_exceptions -hold -from [all_inputs]
   } else {
