@@ -15,6 +15,13 @@ FEC group in the FEC's order. The APB pins are on the north edge near the
 north-east corner, and the test pins on the east edge. The pin-order files in
 ``flow/pins/`` are the authority for the order.
 
+Every signal pin has a cell of its own behind it: an output is driven by a
+buffer that drives nothing else, and an input reaches one buffer or the
+first cell of its scan-mode delay chain. The clock pins drive one
+sg13g2_buf_16 each. Outputs that read as zero (the prdata bits that no
+register field reaches) stay on their tie cells. The pin budgets of
+``constraints/`` count from the clock at the block's own pin.
+
 Clocks and resets
 -----------------
 

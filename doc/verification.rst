@@ -347,6 +347,26 @@ The RTL is frozen at commit 390cb7c, its last change. From there on an RTL
 change needs a reason from a report, a review or a failing test, and the
 commit that makes it names that reason.
 
+Changes after freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - reason
+     - checks run on it
+   * - 944efa1
+     - ``fifo_read_side``: the prefetch buffer is written on every SRAM
+       word, also when the word bypasses it, into a slot that is free at
+       that moment, so that soft_ready leaves the buffer's write enables
+     - run ``signoff-w6-eco3``: scan-mode hold -0.060 ns at the fast corner
+       on soft_ready, whose input chain was cut short by its functional
+       setup slack
+     - sign-off lock, design, bench, coverage and mutants: all pass, with
+       the same figures as before (98.3% lines, 98.2% branches; mutants 28
+       of 30 and 16 of 20)
+
 Layout checks
 -------------
 

@@ -323,7 +323,34 @@ foreach inst [$block getInsts] {
 }
 item [expr {$plain_flops == 0}] scan/all_flops "$scan_flops scan flops, $plain_flops plain flops"
 
-set test_mode_net [[$block findBTerm test_mode] getNet]
+# Ports that a net reaches through buffers (the port buffers of placement)
+proc ports_ahead {net} {
+  set ports [lmap bterm [$net getBTerms] {$bterm getName}]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+      set ports [concat $ports [ports_ahead [[$inst findITerm X] getNet]]]
+    }
+  }
+  return $ports
+}
+
+# The input port that drives a net through buffers, or the net's name
+proc port_behind {net} {
+  while {1} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
 set lengths {}
 set visited 0
 for {set chain 0} {$chain < $target_chains} {incr chain} {
@@ -342,10 +369,10 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
     set inst [[lindex $sinks 0] getInst]
     set master [[$inst getMaster] getName]
     if {$master eq $::env(SCAN_OUT_GATE)} {
-      set port_nets [lmap bterm [[[$inst findITerm X] getNet] getBTerms] {$bterm getName}]
-      if {[llength $port_nets] != 1 || [lindex $port_nets 0] ne "scan_out\[$chain\]" \
-          || [[$inst findITerm B] getNet] ne $test_mode_net} {
-        lappend problems "ends on $port_nets, gated by [[[$inst findITerm B] getNet] getName]"
+      set port_nets [ports_ahead [[$inst findITerm X] getNet]]
+      set gate [port_behind [[$inst findITerm B] getNet]]
+      if {[llength $port_nets] != 1 || [lindex $port_nets 0] ne "scan_out\[$chain\]" || $gate ne "test_mode"} {
+        lappend problems "ends on $port_nets, gated by $gate"
       }
       break
     }
