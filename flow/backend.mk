@@ -54,9 +54,6 @@ export PORT_SETUP_RESERVE = 1.0
 # timed without their wires (EST-0027). In run signoff-w6-eco3 the last round
 # reported -0.001 ns after repair, and the extraction of its result -0.120 ns.
 export ECO_SETUP_MARGIN = 0.15
-# A buffer or delay cell farther than this from the SRAM pin it drives is
-# moved beside it (um, Manhattan)
-export MACRO_DRIVER_DISTANCE = 20
 
 export FLOW_BUILD BACKEND_BUILD PLACED_DB VIEWS
 
@@ -101,7 +98,7 @@ flow-route: $(BACKEND_BUILD)/6_route.odb
 # ECO, one session a round: func, scan, and func again, since each round
 # sees only its own mode's constraints and the scan round's repairs can cost
 # functional setup
-ECO_SETTINGS = ALLOW_CONGESTION ANTENNA_ITERATIONS ELECTRICAL_MARGIN PORT_DELAY_ECO_MARGIN PORT_SETUP_RESERVE SCAN_TREE_TOLERANCE HOLD_MARGIN ECO_SETUP_MARGIN MACRO_DRIVER_DISTANCE ROUTE_THREADS FILL_CELLS CTS_BUF_DISTANCE
+ECO_SETTINGS = ALLOW_CONGESTION ANTENNA_ITERATIONS ELECTRICAL_MARGIN PORT_DELAY_ECO_MARGIN PORT_SETUP_RESERVE SCAN_TREE_TOLERANCE HOLD_MARGIN ECO_SETUP_MARGIN ROUTE_THREADS FILL_CELLS CTS_BUF_DISTANCE
 $(eval $(call inputs_hash,eco,$(BACKEND_BUILD)/route.inputs $(STAGE_LIBS) flow/clock_tree.tcl \
   flow/sram_blockages.tcl flow/port_delay.tcl flow/parasitics.tcl flow/extract.tcl flow/eco.tcl $(FUNC_SDC) $(SCAN_SDC),$(ECO_SETTINGS)))
 

@@ -138,42 +138,6 @@ proc split_clock_nets {roots} {
   return $split
 }
 
-# Buffers and delay cells that drive an SRAM input pin from afar go beside
-# that pin; detailed placement then finds them a legal site nearby. The SRAM
-# pins face south, and the clock stage's hold repair left delay cells on the
-# writer's side, north of the FIFO SRAM, 150 um of wire from its data pins.
-# Returns the number moved.
-proc macro_loads_near {} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set far [expr {$::env(MACRO_DRIVER_DISTANCE) * $dbu}]
-  set moved 0
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED" || [$inst isDoNotTouch]
-        || ![string match {sg13g2_[bd][ul][fy]*} [[$inst getMaster] getName]]} {
-      continue
-    }
-    set output [$inst findITerm X]
-    if {$output eq "NULL" || [$output getNet] eq "NULL"
-        || [[$output getNet] getSigType] eq "CLOCK" || [llength [[$output getNet] getITerms]] != 2} {
-      continue
-    }
-    foreach load [[$output getNet] getITerms] {
-      if {[$load isInputSignal] && [[[$load getInst] getMaster] isBlock]} {
-        set box [$load getBBox]
-        lassign [$inst getLocation] x y
-        if {abs($x - [$box xMin]) + abs($y - [$box yMin]) > $far} {
-          $inst setLocation [$box xMin] [expr {[$box yMin] - 2000}]
-          incr moved
-        }
-        break
-      }
-    }
-  }
-  puts "ECO: $moved buffers and delay cells moved beside the SRAM pins they drive"
-  return $moved
-}
-
 # Buffers at SRAM pins over the slew or capacitance limit
 # repair_design finds these on the extracted nets but cannot mend them in a
 # round (it times its own changes without wires, EST-0027): in run
@@ -205,14 +169,6 @@ proc macro_pin_buffers {master} {
       continue
     }
     set box [$iterm getBBox]
-    # A driver that was just moved beside an input pin needs no buffer there.
-    set driver [$net getFirstOutput]
-    if {[$iterm isInputSignal] && $driver ne "NULL"} {
-      lassign [[$driver getInst] getLocation] x y
-      if {abs($x - [$box xMin]) + abs($y - [$box yMin]) <= $::env(MACRO_DRIVER_DISTANCE) * [$block getDbUnitsPerMicron]} {
-        continue
-      }
-    }
     set safe [regsub -all {[^A-Za-z0-9_]} $name _]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] macro_pin_buffer_$safe]
     set inner [odb::dbNet_create $block macro_pin_buffer_${safe}_net]
@@ -382,10 +338,11 @@ if {[violations] || [scan_imbalance $roots] || $marked_by_router} {
     -max_buffer_percent 20
   # A hold cell far from its load can leave a slow edge at the end of a long
   # wire, as at the FIFO SRAM's data pins, which face away from the writer:
-  # in run signoff-w6-eco3 they had slews up to 1.42 ns against 0.595. Each
-  # buffer or delay cell that drives an SRAM pin from afar is moved beside
-  # that pin, and the long wire is left to the cell ahead of it.
-  macro_loads_near
+  # in run signoff-w6-eco3 they had slews up to 1.42 ns against 0.595.
+  # macro_pin_buffers below puts a buffer beside each such pin. (Moving the
+  # delay cells beside the pins instead, 121 of them on that database, left
+  # the round's detailed routing with about 900 violations after nine
+  # iterations, against 74 before.)
   repair_design -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRICAL_MARGIN)
   macro_pin_buffers sg13g2_buf_4
   if {$mode eq "scan"} {
