@@ -61,10 +61,12 @@ export FLOW_BUILD BACKEND_BUILD PLACED_DB VIEWS
 FORCE:
 
 # Each stage is rebuilt when the hash of its inputs changes, as in flow.mk.
+# A stage's hash takes in the previous stage's, which must therefore be
+# brought up to date first; a file that is missing stops the hash.
 define inputs_hash
-$(BACKEND_BUILD)/$(1).inputs: FORCE
+$(BACKEND_BUILD)/$(1).inputs: $(filter %.inputs,$(2)) FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2) | cut -d' ' -f1; printf '%s\n' $(foreach v,$(3),'$(v)=$($(v))'); } \
+	@set -o pipefail; { sha256sum $(2) | cut -d' ' -f1 && printf '%s\n' $(foreach v,$(3),'$(v)=$($(v))'); } \
 	  | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
