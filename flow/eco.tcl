@@ -15,13 +15,6 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dllr* sg13g2_dlh*}]
 
 set block [ord::get_db_block]
-# Placement estimates first, then the extraction over them: the nets that the
-# round leaves alone keep their extracted parasitics, and the resizer
-# estimates each net that it changes from placement. Without an estimate it
-# times a changed net without its wire (EST-0027): in a trial round a fanout
-# buffer (sg13g2_buf_1) that repair_design put on 0.15 pF counted as fast,
-# and the round that reported +0.145 ns measured -0.697 ns once extracted.
-estimate_parasitics -placement
 read_rc_corners $::env(ECO_SPEF)
 
 # Rerouted nets may cross the bank channels, which overflow at global route.
@@ -269,6 +262,19 @@ if {[violations] || [scan_imbalance $roots] || $marked_by_router} {
     global_connect
     read_rc_corners $::env(ECO_SPEF)
   }
+
+  # Placement estimates first, then the extraction over them: the nets that
+  # the round leaves alone keep their extracted parasitics, and the resizer
+  # estimates each net that it changes from placement. Without an estimate it
+  # times a changed net without its wire (EST-0027): in a trial round a
+  # fanout buffer (sg13g2_buf_1) that repair_design put on 0.15 pF counted
+  # as fast, and the round that reported +0.145 ns measured -0.697 ns once
+  # extracted. The estimate comes after the incremental global route has
+  # started and the clock nets are split, as in the scan round's balancing;
+  # made before them, repair_design stopped with EST-0104 (inconsistent
+  # parasitics state).
+  estimate_parasitics -placement
+  read_rc_corners $::env(ECO_SPEF)
 
   # Repair
   # The wrappers' multiplexers are dont_touch, and rsz then stops with
