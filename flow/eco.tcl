@@ -315,7 +315,10 @@ if {[violations] || [scan_imbalance $roots] || $marked_by_router} {
   if {[llength $chains] > 0} {
     set_dont_touch $chains
   }
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+  # No buffer removal: in the last round of the clean run, repair_timing
+  # stopped with signal 11 inside its buffer-removal move
+  # (UnbufferMove, Resizer::stitchTrees) on the placement estimates.
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
   if {[llength $chains] > 0} {
     unset_dont_touch $chains
   }
