@@ -118,7 +118,7 @@ $(BACKEND_BUILD)/7_eco.odb: $(BACKEND_BUILD)/eco.inputs $(BACKEND_BUILD)/6_route
 	export EXTRACT_INPUT=$(BACKEND_BUILD)/7_eco_scan.odb EXTRACT_OUTPUT=$(BACKEND_BUILD)/7_eco_scan.spef; \
 	  $(call run_stage,flow/extract.tcl,extract_eco_scan)
 	export ECO_MODE=func ECO_NAME=func2 ECO_INPUT=$(BACKEND_BUILD)/7_eco_scan.odb ECO_SPEF=$(BACKEND_BUILD)/7_eco_scan.spef \
-	  ECO_DRC_INPUT=$(BACKEND_BUILD)/eco_scan_drc.rpt ECO_OUTPUT=$@; \
+	  ECO_DRC_INPUT=$(BACKEND_BUILD)/eco_scan_drc.rpt ECO_OUTPUT=$@ ECO_SIZING_ONLY=1; \
 	  $(call run_stage,flow/eco.tcl,eco_func2)
 
 flow-eco: $(BACKEND_BUILD)/7_eco.odb

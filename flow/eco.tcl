@@ -317,8 +317,15 @@ if {[violations] || [scan_imbalance $roots] || $marked_by_router} {
   }
   # No buffer removal: in the last round of the clean run, repair_timing
   # stopped with signal 11 inside its buffer-removal move
-  # (UnbufferMove, Resizer::stitchTrees) on the placement estimates.
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
+  # (UnbufferMove, Resizer::stitchTrees) on the placement estimates. Run
+  # again without it, the same round stopped with RSZ-0074 (no tree from the
+  # global routes for a new rebuffer net), so a round with ECO_SIZING_ONLY
+  # set only resizes cells and swaps pins.
+  set moves {-skip_buffer_removal}
+  if {[info exists ::env(ECO_SIZING_ONLY)] && $::env(ECO_SIZING_ONLY)} {
+    lappend moves -skip_buffering -skip_gate_cloning
+  }
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 {*}$moves
   if {[llength $chains] > 0} {
     unset_dont_touch $chains
   }
