@@ -366,7 +366,13 @@ if {[violations] || [scan_imbalance $roots] || $marked_by_router} {
   # delay cells beside the pins instead, 121 of them on that database, left
   # the round's detailed routing with about 900 violations after nine
   # iterations, against 74 before.)
-  repair_design -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRICAL_MARGIN)
+  # In the clean run's sizing-only round this repair stopped with RSZ-0074:
+  # a resized cell's net no longer matched its incremental global route. The
+  # round then goes on without it, and says so; the pin buffers below and
+  # the next extraction still see what it would have mended.
+  if {[catch {repair_design -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRICAL_MARGIN)} message]} {
+    puts "ECO: electrical repair after hold repair not done: $message"
+  }
   macro_pin_buffers sg13g2_buf_4
   if {$mode eq "scan"} {
     unset_path_exceptions -hold -from [all_inputs]
