@@ -57,5 +57,6 @@ Hand-off views
 corner loaded), the scan netlist (``final.v``), SPEF and the SDC of both modes
 into ``build/views/``. ``make own-hold-share`` lists, for each mode and corner,
 the area of cells added for hold against the standard-cell area. The views of
-run ``signoff-w6-eco3`` come from a layout that still misses func setup and
-scan hold (see the README), so they are for trial integration only.
+run ``signoff-clean`` come from a layout that still misses func setup and
+scan hold from the scan_in pins (see the README), so they are for trial
+integration only.

@@ -159,3 +159,63 @@ um2 (for synthesis with the ABC buffers that the floorplan removes).
      - see record
      - 1,508,879
      - backend-w6.rst, backend-w6-paths.rst
+   * - extract-kit-rc (own extraction on the final database of signoff-w6-eco3)
+     - 1b97251
+     - extraction and timing only
+     - -0.406 (was -0.120)
+     - -12.56 (was -0.22)
+     -
+     -
+     -
+     -
+     - backend-clean.rst
+   * - eco-trial-move (func round on the routed database of signoff-w6-eco3)
+     - 5a462d3
+     - detailed route, stopped at 893 violations after nine iterations
+     -
+     -
+     -
+     -
+     -
+     -
+     - backend-clean.rst
+   * - eco-trial-pinbuf (the same round, pin buffers only)
+     - 259cc03
+     - ECO round routed and extracted
+     - -0.697
+     - -23.66
+     - +0.012 (func)
+     -
+     - 0
+     -
+     - backend-clean.rst
+   * - signoff-clean, placement
+     - 5a462d3
+     - placement, 234 port buffers
+     - -0.10 (placement estimate)
+     -
+     -
+     -
+     -
+     - 1,416,242
+     - backend-clean.rst
+   * - signoff-clean, routing
+     - 5a462d3
+     - detailed route, antennas repaired
+     - -2.192 (extracted)
+     - -26.75
+     - -0.007 (func)
+     - 0
+     - 0
+     - 1,510,483
+     - backend-clean.rst
+   * - signoff-clean, ECO func and scan rounds
+     - 1eb978c
+     - two ECO rounds
+     - -0.377 (extracted, after the func round)
+     - -0.80
+     - +0.053 (func)
+     - 0
+     - 0
+     - 1,516,767
+     - backend-clean.rst
