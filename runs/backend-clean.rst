@@ -105,7 +105,8 @@ Synthesis gave 969,857 um2 of standard cells without the ABC buffers that the
 floorplan removes; with the SRAMs' 393,198 um2 that is 54.0% of the same
 core as before (2,010.7 x 1,255.0 um). Placement, with the 234 port buffers,
 ended at 1,416,242 um2 with the SRAMs (56%), worst setup -0.10 ns on
-placement estimates. The clock stage ended at 1,509,983 um2 (60%), func
+placement estimates. Sized from the placed area, 54% at 1.6:1 would give a
+core of 2,048 x 1,280 um. The clock stage ended at 1,509,983 um2 (60%), func
 setup 0.00 ns and hold +0.05 ns, scan hold -0.26 ns on soft_ready alone,
 whose input chain (424 delay cells on the inputs in all) needs 1.77 ns and
 has 1.12 ns of functional headroom. Global routing had no overflow
@@ -155,3 +156,87 @@ ECO rounds
        miss; the electrical repair after it stopped with RSZ-0074 and was
        left out
      - 106
+
+Own checks
+----------
+
+Run on the final database, its extraction and netlist (``make -k own-checks
+own-checks-bad``):
+
+- scan shift: 8 of 8 chains, 256 bits each, none wrong after 777 or 778
+  cycles;
+- hold cells: 1.21% of the standard-cell area in func (831 cells), 2.09% in
+  scan with the input chains (1,488 cells), every corner;
+- skew and insertion without derates, slow / typical / fast: clk_smp 0.328 /
+  0.214 / 0.166 ns skew and 2.069 / 1.344 / 0.954 ns insertion; clk_fec 0.045
+  / 0.038 / 0.035 and 0.819 / 0.531 / 0.368; pclk 0.029 / 0.026 / 0.024 and
+  0.833 / 0.539 / 0.371; scan_clk over all three trees 0.328 / 0.214 / 0.166
+  and 2.367 / 1.565 / 1.132 ns;
+- outline: die 2,019.36 x 1,262.52 um (1.599:1), core 2,011.68 x 1,254.96 um
+  (1.603:1); placed utilization 56.1% with the SRAMs, which fails the check's
+  54% within 2 points by 0.1 point since the port buffers came in; final
+  60.1%.
+
+Each bad-input target failed as it must (swapped scan inputs, a hold-share
+limit of 0.1%, a delay cell as a clk_smp leaf, an aspect target of 1.0).
+
+Sign-off
+--------
+
+``signoff run signoff/icecap_crx.toml --record`` in the clone at a2df5cc,
+09:13 to 10:01 (48 minutes; drc alone 48). Verdict SIGNOFF FAIL: 26 checks
+pass, slack, clocks and electrical fail; record was not judged, since the
+run wrote runs/signoff.csv.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - signoff-w6-eco3
+     - signoff-clean
+   * - setup, func, slow
+     - -0.406 ns, 99 endpoints, TNS -12.56 ns
+     - -0.189 ns, 23 endpoints, TNS -1.77 ns
+   * - setup, func, typ / fast
+     - +1.872 / +2.702 ns
+     - +1.517 / +2.442 ns
+   * - hold, func, slow / typ / fast
+     - +0.175 / +0.105 / +0.038 ns
+     - +0.225 / +0.121 / +0.053 ns
+   * - hold, scan, slow / typ / fast
+     - +0.115 / +0.009 / -0.060 ns (soft_ready)
+     - -0.226 / -0.234 / -0.208 ns (scan_in pins)
+   * - setup, scan, slow
+     - +11.52 ns
+     - +10.68 ns
+   * - slew at the FIFO SRAM's data pins
+     - up to 1.42 ns (32 pins)
+     - within the limits
+   * - load at the bank SRAMs' outputs
+     - up to 70.8 fF (3 pins)
+     - within the limits; one flop output at 315.3 fF against 300
+   * - ports without buffer
+     - 79
+     - 0
+   * - clock slew, typical corner
+     - within 150 ps
+     - 150.13 ps on one pin
+   * - cells (sign-off size)
+     - 64,125
+     - 64,244
+   * - power, workload, typical
+     - 108.4 mW
+     - 108.0 mW
+   * - static IR drop
+     - VDD 0.139%, VSS 0.133%
+     - VDD 0.138%, VSS 0.112%
+   * - DRC, LVS, routing, antenna
+     - clean
+     - clean (181,901 instances compared)
+
+Two rows of the pending list that the run read (FIFO slews, port buffers)
+had nothing left to fail, and sign-off failed them as stale; the list now
+holds this run's misses. Worst paths: runs/backend-clean-paths.rst.
+
+Not run: the strict antenna deck of the closing notes, and an uninterrupted
+``make signoff`` at a2df5cc, which would take about four hours.

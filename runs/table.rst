@@ -219,3 +219,13 @@ um2 (for synthesis with the ABC buffers that the floorplan removes).
      - 0
      - 1,516,767
      - backend-clean.rst
+   * - signoff-clean (ECO func, scan at 1eb978c; func2 at a2df5cc)
+     - a2df5cc
+     - full sign-off, 26 checks pass
+     - -0.189
+     - -1.77
+     - -0.234 (scan, typ)
+     - 0
+     - 0
+     - 1,517,017
+     - backend-clean.rst, backend-clean-paths.rst
