@@ -44,7 +44,7 @@ run. [runs/signoff.csv](runs/signoff.csv) holds the main figures of
 | coverage | 90% of lines and branches | 98.3% lines, 98.2% branches | signoff-clean, a2df5cc |
 | equivalence | final netlist equal to the RTL | 84 of 84 outputs, 6,221 registers and 1,232 SRAM inputs proved | signoff-clean, a2df5cc |
 | size | 32,000 cells planned; 64,000 in the limits file, which sign-off reads as the plan and passes up to 96,000 | 64,244 cells, buffers and ties aside, 244 over 64,000 | signoff-clean, a2df5cc |
-| outline | 1.6:1, 54% at start | die 2,019.4 x 1,262.5 um, core 2,011.7 x 1,255.0 um (own check; sign-off reads 2,019.4 x 1,262.5 um die), 54.0% at synthesis, 56.1% placed (own check: 0.1 point over 54% with 2 points of room), 60.1% final | signoff-clean; own utilization check |
+| outline | 1.6:1, 54% at start | die 2,019.4 x 1,262.5 um, core 2,011.7 x 1,255.0 um, 54.0% at synthesis, 56.1% placed (own check: 0.1 point over 54% with 2 points of room), 60.1% final; 54% at 1.6:1 from the placed area would give a core of 2,048 x 1,280 um | signoff-clean; own utilization check |
 | setup, slow corner | met in both modes | func -0.189 ns (TNS -1.77, 23 endpoints); typ +1.517, fast +2.442; scan +10.676 ns | signoff-clean, a2df5cc |
 | hold, every corner | met in both modes | func +0.053 ns (fast), +0.121 (typ), +0.225 (slow); scan -0.226 (slow), -0.234 (typ), -0.208 ns (fast), scan_in pins to the first flop of their chains, 5 to 7 endpoints | signoff-clean, a2df5cc |
 | electrical | Liberty limits, port buffers | every port buffered; one flop output at 315.3 fF against 300 (slow) | signoff-clean, a2df5cc |
@@ -68,14 +68,15 @@ off the east edge. Every signal port has a buffer of its own since placement
 (234 of them), and sign-off's port-buffer item passes. The FIFO SRAM's data
 pins and the bank SRAMs' outputs are within their slew and load limits, and
 the scan-mode hold miss on soft_ready is gone (RTL change 944efa1 and a
-larger input reserve in the ECO's func rounds). The ECO's extraction now gives sign-off's own parasitics (the
-kit's cut resistances, maximum and minimum RC at the slow and fast corners).
+larger input reserve in the ECO's func rounds). The ECO's extraction now
+gives sign-off's own parasitics (the kit's cut resistances, maximum and
+minimum RC at the slow and fast corners).
 
 Open:
 
 - Func setup at the slow corner, -0.189 ns on 23 endpoints (TNS -1.77 ns)
   in the derotator's multiplier, where cells drive long wires (the launching
-flop's Q on 162 fF, a nor2b_2 on 102 fF). The stages before routing repair on
+  flop's Q on 162 fF, a nor2b_2 on 102 fF). The stages before routing repair on
   placement estimates, which left out most of the wire there: the routed
   database missed by 2.192 ns on its own extraction. The ECO's first round
   repaired that to -0.377 ns; the last round could only resize, because
