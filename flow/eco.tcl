@@ -260,7 +260,6 @@ if {[violations] || [scan_imbalance $roots] || $marked_by_router} {
     }
     scan_imbalance $roots
     global_connect
-    read_rc_corners $::env(ECO_SPEF)
   }
 
   # Placement estimates first, then the extraction over them: the nets that
@@ -270,9 +269,9 @@ if {[violations] || [scan_imbalance $roots] || $marked_by_router} {
   # fanout buffer (sg13g2_buf_1) that repair_design put on 0.15 pF counted
   # as fast, and the round that reported +0.145 ns measured -0.697 ns once
   # extracted. The estimate comes after the incremental global route has
-  # started and the clock nets are split, as in the scan round's balancing;
-  # made before them, repair_design stopped with EST-0104 (inconsistent
-  # parasitics state).
+  # started and the clock nets are split, and in a scan round after the tree
+  # balancing, which runs on estimates alone; made before them,
+  # repair_design stopped with EST-0104 (inconsistent parasitics state).
   estimate_parasitics -placement
   read_rc_corners $::env(ECO_SPEF)
 
@@ -369,8 +368,12 @@ if {[violations] || [scan_imbalance $roots] || $marked_by_router} {
   # In the clean run's sizing-only round this repair stopped with RSZ-0074:
   # a resized cell's net no longer matched its incremental global route. The
   # round then goes on without it, and says so; the pin buffers below and
-  # the next extraction still see what it would have mended.
+  # the next extraction still see what it would have mended. Any other
+  # error still stops the round.
   if {[catch {repair_design -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRICAL_MARGIN)} message]} {
+    if {![string match *RSZ-0074* $message]} {
+      error $message $::errorInfo
+    }
     puts "ECO: electrical repair after hold repair not done: $message"
   }
   macro_pin_buffers sg13g2_buf_4
