@@ -56,6 +56,37 @@ rounds of 1eb978c, and the func2 round of a2df5cc. A clean ``make signoff``
 at a2df5cc would run the first two rounds without buffer removal; in this
 run the first round removed one buffer.
 
+The tool's own lines at each stop:
+
+.. code-block:: text
+
+   first make at 1b97251, from the empty build folder, at once:
+   [ERROR ORD-0007] .../build/flow/4_place.odb does not exist.
+   func round at bc68e50, 06:44:
+   [ERROR EST-0104] inconsistent parasitics state
+   func2 round at 1eb978c, 08:10, in repair_timing:
+   Signal 11 received
+    3# rsz::Resizer::stitchTrees(...)
+    4# rsz::Resizer::estimateSlewsAfterBufferRemoval(...)
+    6# rsz::UnbufferMove::doMove(sta::Path const*, float)
+   func2 round at 1384d21, 08:42, in repair_timing:
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'rebuffer24632/X'
+     and net 'net24631' at grid (1688400, 32400): found route to 1 pins, expected 2
+   func2 round at 6d09c1f, 08:47, in repair_design after hold repair:
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_243483_/Y'
+     and net '_032989_' at grid (514800, 788400): found route to 1 pins, expected 2
+   func2 round at a2df5cc, 08:52:
+   ECO: electrical repair after hold repair not done: RSZ-0074
+
+CI at 5a462d3 failed its floorplan check on the port buffers
+(``FAIL scan/chain6: 777 flops, last ... {ends on , gated by
+port_buffer_test_mode_net}``); 7c72a15 mended the check.
+
+After the run, e6d6e71 dropped a second read of the extraction in the scan
+round and limited the catch above to RSZ-0074. The repairs start from the
+same parasitics, but the ECO script's hash changed, so a make at that commit
+runs the ECO stage again.
+
 Changes since ``signoff-w6-eco3``
 ---------------------------------
 
