@@ -40,10 +40,14 @@ export GRT_ADJUST_UPPER = 0.15
 export ALLOW_CONGESTION = 1
 export ANTENNA_ITERATIONS = 3
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+# Setup margin of the repair at global route, whose estimates read within
+# 0.1 ns of the extraction on the routed database of run signoff-clean
+export GRT_SETUP_MARGIN = 0.1
+# Slew and load margin (percent) of every electrical repair after the tree
+export ELECTRICAL_MARGIN = 20
 
 # ECO
 export SCAN_TREE_TOLERANCE = 0.06
-export ELECTRICAL_MARGIN = 20
 export PORT_DELAY_ECO_MARGIN = 0.1
 # Setup reserve of the input paths in the func rounds, which the scan round's
 # input chains then use. With 0.5, soft_ready kept a scan-mode hold miss of
@@ -89,7 +93,7 @@ flow-cts: $(BACKEND_BUILD)/5_cts.odb
 
 # Routing
 ROUTE_SETTINGS = ROUTE_THREADS GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER ALLOW_CONGESTION \
-                 ANTENNA_ITERATIONS FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+                 ANTENNA_ITERATIONS FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_SETUP_MARGIN ELECTRICAL_MARGIN
 $(eval $(call inputs_hash,route,$(BACKEND_BUILD)/cts.inputs $(STAGE_LIBS) flow/sram_blockages.tcl flow/route.tcl,$(ROUTE_SETTINGS)))
 
 $(BACKEND_BUILD)/6_route.odb: $(BACKEND_BUILD)/route.inputs $(BACKEND_BUILD)/5_cts.odb

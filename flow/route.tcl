@@ -32,6 +32,32 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
+# Timing repair on the global routes
+# The stages before this one time nets on placement estimates, which run a
+# net straight across an SRAM. The routers cannot cross one (the SRAMs block
+# Metal1 to Metal4 and the blockages above close Metal5), so a net between
+# the bank channel and the core goes round a row's end or through a column
+# gap, up to four times its estimated length. The routed database of run
+# signoff-clean read +0.00 ns on placement estimates, -2.27 ns at global
+# route and -2.19 ns extracted. Repairs here see those
+# detours, and rebuffering still works, which it does not on the routed
+# database. Each repair is followed by legalisation and an incremental
+# global route of the nets that it changed.
+proc reroute_changed {congestion} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental {*}$congestion
+  estimate_parasitics -global_routing
+}
+repair_design -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRICAL_MARGIN)
+reroute_changed $congestion
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -skip_buffer_removal -skip_last_gasp
+reroute_changed $congestion
+puts "Global route after repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
 # Fill
 # Plain fill only: the decap cells break Metal1 spacing next to some cells.
 filler_placement $::env(FILL_CELLS)
