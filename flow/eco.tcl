@@ -28,6 +28,13 @@ foreach wrapper {u_clk_smp_mux u_clk_fec_mux u_pclk_mux} {
   lappend roots [$block findInst $wrapper.u_mux]
 }
 
+# Extracted parasitics over placement estimates: unchanged nets keep their
+# extraction, new and changed ones are estimated
+proc eco_parasitics {spef} {
+  estimate_parasitics -placement
+  read_rc_corners $spef
+}
+
 # Spread of the three tree means in scan mode, at the slow corner
 proc tree_means {roots} {
   set means {}
@@ -348,8 +355,16 @@ if {[violations] || [scan_imbalance $roots] || $marked_by_router} {
         lappend held $inst
       }
     }
+    # Each pass of the chain builder measures on the extraction, with the
+    # new cells' nets estimated. On placement estimates alone, the later
+    # passes read the scan_in ports' hold up to 0.38 ns better than the
+    # extraction did (scan_in[1] +0.032 against -0.345 ns at the slow corner,
+    # on the func round's database of run signoff-clean); with the chain
+    # cells' fast-corner delay misread as well (see port_delay_measured),
+    # those ports kept hold misses of up to -0.234 ns to sign-off.
     set headroom [port_headroom_read $backend_build/port_headroom_eco.txt]
-    puts "ECO scan: [port_delay_build $headroom $::env(PORT_DELAY_ECO_MARGIN)] port delay cells"
+    set refresh [list eco_parasitics $::env(ECO_SPEF)]
+    puts "ECO scan: [port_delay_build $headroom $::env(PORT_DELAY_ECO_MARGIN) $refresh] port delay cells"
     foreach inst $held {
       $inst setPlacementStatus PLACED
     }

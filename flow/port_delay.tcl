@@ -62,7 +62,11 @@ proc port_setup_headroom {} {
 }
 
 # Delay of one chain cell of a master at a corner, from the chains already
-# built
+# built. The pins' arrival properties give the worst over all corners (the
+# slow one), so the delay is read from a path through the cell at the
+# corner itself: with the properties, the fast corner's delay of
+# sg13g2_dlygate4sd3_1 read 0.61 ns where its arc has 0.26 ns, and chains
+# were sized for about 2.4 times the fast-corner hold they gave.
 proc port_delay_measured {master corner} {
   set sum 0.0
   set count 0
@@ -70,13 +74,11 @@ proc port_delay_measured {master corner} {
     if {![string match port_delay_* [$inst getName]] || [[$inst getMaster] getName] ne $master} {
       continue
     }
-    set name [$inst getName]
-    set input [get_property [get_pins $name/A] arrival_max_rise]
-    set output [get_property [get_pins $name/X] arrival_max_rise]
-    if {$input eq "" || $output eq ""} {
+    set delay [port_delay_cell_delay [$inst getName] $corner]
+    if {$delay eq ""} {
       continue
     }
-    set sum [expr {$sum + $output - $input}]
+    set sum [expr {$sum + $delay}]
     incr count
     if {$count >= 20} {
       break
@@ -86,6 +88,29 @@ proc port_delay_measured {master corner} {
     return ""
   }
   return [expr {$sum / $count}]
+}
+
+# Delay from A to X of one cell on the worst path through it at a corner,
+# or "" with no such path
+proc port_delay_cell_delay {name corner} {
+  set path [lindex [find_timing_paths -through [get_pins $name/X] -path_delay max -corner $corner] 0]
+  if {$path eq ""} {
+    return ""
+  }
+  set input ""
+  set output ""
+  foreach point [get_property $path points] {
+    set pin [get_full_name [get_property $point pin]]
+    if {$pin eq "$name/A"} {
+      set input [get_property $point arrival]
+    } elseif {$pin eq "$name/X"} {
+      set output [get_property $point arrival]
+    }
+  }
+  if {$input eq "" || $output eq ""} {
+    return ""
+  }
+  return [expr {$output - $input}]
 }
 
 # One more delay cell right behind the port: the port's net keeps only the
@@ -125,8 +150,11 @@ proc port_delay_add {port master} {
 # meet hold at both corners, within its functional headroom less a margin.
 # Delay cells are slower against the tree at the fast corner, so the fast
 # corner's need is turned into slow-corner delay by the cells' own ratio.
-# Returns the number of cells added.
-proc port_delay_build {headroom margin} {
+# After each pass the cells are legalised and the parasitics brought up to
+# date by the command "refresh": placement estimates by default; the ECO
+# reads its extraction over them, so that every pass measures as the first
+# one did. Returns the number of cells added.
+proc port_delay_build {headroom margin {refresh {estimate_parasitics -placement}}} {
   set delay [dict create \
     $::port_delay_long [dict create slow 0.60 fast 0.25] \
     $::port_delay_short [dict create slow 0.22 fast 0.092]]
@@ -183,7 +211,10 @@ proc port_delay_build {headroom margin} {
     }
     global_connect
     detailed_placement
-    estimate_parasitics -placement
+    uplevel #0 $refresh
+  }
+  if {$added_this_pass > 0} {
+    puts "Port delay: the last pass still added $added_this_pass cells"
   }
   return $added
 }
