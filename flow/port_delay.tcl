@@ -153,8 +153,12 @@ proc port_delay_add {port master} {
 # After each pass the cells are legalised and the parasitics brought up to
 # date by the command "refresh": placement estimates by default; the ECO
 # reads its extraction over them, so that every pass measures as the first
-# one did. Returns the number of cells added.
-proc port_delay_build {headroom margin {refresh {estimate_parasitics -placement}}} {
+# one did. Each port is brought to a hold slack of hold_margin at both
+# corners. Where the functional headroom allows a whole cell more, the
+# chain covers its need in full; where it does not, the last short cell is
+# left out when less than a quarter of it is needed. Returns the number of
+# cells added.
+proc port_delay_build {headroom margin {refresh {estimate_parasitics -placement}} {hold_margin 0.0}} {
   set delay [dict create \
     $::port_delay_long [dict create slow 0.60 fast 0.25] \
     $::port_delay_short [dict create slow 0.22 fast 0.092]]
@@ -176,11 +180,11 @@ proc port_delay_build {headroom margin {refresh {estimate_parasitics -placement}
       set need 0.0
       set slow_slack [port_worst_slack $port min slow]
       set fast_slack [port_worst_slack $port min fast]
-      if {$slow_slack ne "" && $slow_slack < 0} {
-        set need [expr {max($need, -$slow_slack)}]
+      if {$slow_slack ne "" && $slow_slack < $hold_margin} {
+        set need [expr {max($need, $hold_margin - $slow_slack)}]
       }
-      if {$fast_slack ne "" && $fast_slack < 0} {
-        set need [expr {max($need, -$fast_slack / $ratio)}]
+      if {$fast_slack ne "" && $fast_slack < $hold_margin} {
+        set need [expr {max($need, ($hold_margin - $fast_slack) / $ratio)}]
       }
       if {$need == 0.0} {
         continue
@@ -189,7 +193,11 @@ proc port_delay_build {headroom margin {refresh {estimate_parasitics -placement}
       set budget [expr {min($need, $room)}]
       set long_count [expr {max(0, int(floor($budget / $long_slow)))}]
       set rest [expr {$budget - $long_count * $long_slow}]
-      set short_count [expr {max(0, int(ceil($rest / $short_slow - 0.25)))}]
+      if {$need + $short_slow <= $room} {
+        set short_count [expr {max(0, int(ceil($rest / $short_slow)))}]
+      } else {
+        set short_count [expr {max(0, int(ceil($rest / $short_slow - 0.25)))}]
+      }
       if {$need > $room} {
         puts [format "Port %s: hold needs %.2f ns at the slow corner, functional setup leaves %.2f ns" \
           $port $need $room]
