@@ -58,6 +58,11 @@ export PORT_SETUP_RESERVE = 1.0
 # timed without their wires (EST-0027). In run signoff-w6-eco3 the last round
 # reported -0.001 ns after repair, and the extraction of its result -0.120 ns.
 export ECO_SETUP_MARGIN = 0.15
+# Clock-pin slew at the slow corner over which a register gets a clock
+# buffer of its own: sign-off allows 150 ps at the typical corner, and the
+# worst clock pin of run signoff-clean read 180.9 ps slow and 150.13 ps
+# typical.
+export CLOCK_PIN_SLEW = 0.170
 
 export FLOW_BUILD BACKEND_BUILD PLACED_DB VIEWS
 
@@ -104,7 +109,7 @@ flow-route: $(BACKEND_BUILD)/6_route.odb
 # ECO, one session a round: func, scan, and func again, since each round
 # sees only its own mode's constraints and the scan round's repairs can cost
 # functional setup
-ECO_SETTINGS = ALLOW_CONGESTION ANTENNA_ITERATIONS ELECTRICAL_MARGIN PORT_DELAY_ECO_MARGIN PORT_SETUP_RESERVE SCAN_TREE_TOLERANCE HOLD_MARGIN ECO_SETUP_MARGIN ROUTE_THREADS FILL_CELLS CTS_BUF_DISTANCE
+ECO_SETTINGS = ALLOW_CONGESTION ANTENNA_ITERATIONS ELECTRICAL_MARGIN PORT_DELAY_ECO_MARGIN PORT_SETUP_RESERVE SCAN_TREE_TOLERANCE HOLD_MARGIN ECO_SETUP_MARGIN CLOCK_PIN_SLEW ROUTE_THREADS FILL_CELLS CTS_BUF_DISTANCE
 $(eval $(call inputs_hash,eco,$(BACKEND_BUILD)/route.inputs $(STAGE_LIBS) flow/clock_tree.tcl \
   flow/sram_blockages.tcl flow/port_delay.tcl flow/parasitics.tcl flow/extract.tcl flow/eco.tcl $(FUNC_SDC) $(SCAN_SDC),$(ECO_SETTINGS)))
 

@@ -205,6 +205,48 @@ proc macro_pin_buffers {master} {
   return $added
 }
 
+# A buffer beside each register clock pin whose slew at the slow corner
+# stands over the limit given, on a net of its own. Sign-off allows 150 ps
+# of clock-pin slew at the typical corner, which the rounds do not load. In
+# run signoff-clean one synchroniser flop under the FIFO SRAM hung on a
+# trunk net of the tree whose driver stood above the SRAM: 180.9 ps at the
+# slow corner and 150.13 ps at the typical one, the worst of 6,257 clock
+# pins at both.
+proc clock_pin_buffers {master limit} {
+  set block [ord::get_db_block]
+  set added 0
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $limit} {
+      continue
+    }
+    set name [get_full_name $pin]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      error "clock pin $name has no database pin"
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set net [$iterm getNet]
+    set safe [regsub -all {[^A-Za-z0-9_]} $name _]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clock_pin_buffer_$safe]
+    set inner [odb::dbNet_create $block clock_pin_buffer_${safe}_net]
+    $inner setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+    set location [$inst getLocation]
+    $buffer setLocation [lindex $location 0] [lindex $location 1]
+    $buffer setPlacementStatus PLACED
+    puts [format "ECO: clock pin %s at %.1f ps, buffered" $name [expr {$slew * 1e3}]]
+    incr added
+  }
+  return $added
+}
+
 # One round, on the input's extracted parasitics
 if {[violations] || [scan_imbalance $roots] || $marked_by_router} {
   set before [net_signatures $block]
@@ -394,6 +436,7 @@ if {[violations] || [scan_imbalance $roots] || $marked_by_router} {
     puts "ECO: electrical repair after hold repair not done: $message"
   }
   macro_pin_buffers sg13g2_buf_4
+  clock_pin_buffers sg13g2_buf_4 $::env(CLOCK_PIN_SLEW)
   if {$mode eq "scan"} {
     unset_path_exceptions -hold -from [all_inputs]
   } else {
