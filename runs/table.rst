@@ -229,3 +229,23 @@ um2 (for synthesis with the ABC buffers that the floorplan removes).
      - 0
      - 1,517,017
      - backend-clean.rst, backend-clean-paths.rst
+   * - signoff-make (one uninterrupted make signoff)
+     - 6c79be1
+     - full sign-off, SIGNOFF OPEN, 27 checks pass
+     - -0.237
+     - -3.42
+     - -0.235 (scan, typ)
+     - 0
+     - 0
+     - 1,517,010
+     - backend-make.rst, backend-make-paths.rst
+   * - trial-grt-repair (from signoff-clean's clock stage)
+     - 13b7fd6 route, 30338bb ECO
+     - sign-off timing group only
+     - +0.096
+     - 0
+     - -0.080 (scan, fast)
+     - 0
+     - 0 (router)
+     - 1,517,618
+     - trial-grt-repair.rst
