@@ -49,6 +49,16 @@ export ELECTRICAL_MARGIN = 20
 # ECO
 export SCAN_TREE_TOLERANCE = 0.06
 export PORT_DELAY_ECO_MARGIN = 0.1
+# Hold margin of the scan round's input chains. The round times the scan
+# clock's nets that its tree balancing changed without their routed wire:
+# on the scan round of run trial-grt-repair, run again, the clk_smp tree's
+# scan pad with the wire from scan_clk's port buffer read 0.051 ns in the
+# round's view and 0.189 ns once routed and extracted (fast corner), and
+# the scan_in chains, built to +0.05 ns, ended at -0.077 ns (-0.080 ns in
+# the trial itself). A scan_in port has no functional
+# path to pay for more delay, and every other port's chain stays within its
+# functional headroom.
+export PORT_HOLD_ECO_MARGIN = 0.2
 # Setup reserve of the input paths in the func rounds, which the scan round's
 # input chains then use. With 0.5, soft_ready kept a scan-mode hold miss of
 # -0.060 ns (run signoff-w6-eco3); the clock stage asks 1.77 ns of delay for
@@ -109,7 +119,7 @@ flow-route: $(BACKEND_BUILD)/6_route.odb
 # ECO, one session a round: func, scan, and func again, since each round
 # sees only its own mode's constraints and the scan round's repairs can cost
 # functional setup
-ECO_SETTINGS = ALLOW_CONGESTION ANTENNA_ITERATIONS ELECTRICAL_MARGIN PORT_DELAY_ECO_MARGIN PORT_SETUP_RESERVE SCAN_TREE_TOLERANCE HOLD_MARGIN ECO_SETUP_MARGIN CLOCK_PIN_SLEW ROUTE_THREADS FILL_CELLS CTS_BUF_DISTANCE
+ECO_SETTINGS = ALLOW_CONGESTION ANTENNA_ITERATIONS ELECTRICAL_MARGIN PORT_DELAY_ECO_MARGIN PORT_HOLD_ECO_MARGIN PORT_SETUP_RESERVE SCAN_TREE_TOLERANCE HOLD_MARGIN ECO_SETUP_MARGIN CLOCK_PIN_SLEW ROUTE_THREADS FILL_CELLS CTS_BUF_DISTANCE
 $(eval $(call inputs_hash,eco,$(BACKEND_BUILD)/route.inputs $(STAGE_LIBS) flow/clock_tree.tcl \
   flow/sram_blockages.tcl flow/port_delay.tcl flow/parasitics.tcl flow/extract.tcl flow/eco.tcl $(FUNC_SDC) $(SCAN_SDC),$(ECO_SETTINGS)))
 

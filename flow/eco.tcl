@@ -404,11 +404,10 @@ if {[violations] || [scan_imbalance $roots] || $marked_by_router} {
     # on the func round's database of run signoff-clean); with the chain
     # cells' fast-corner delay misread as well (see port_delay_measured),
     # those ports kept hold misses of up to -0.234 ns to sign-off. The
-    # chains aim at the round's hold margin, since sign-off also times the
-    # typical corner, where those misses were worst.
+    # chains aim at a hold margin of their own (PORT_HOLD_ECO_MARGIN).
     set headroom [port_headroom_read $backend_build/port_headroom_eco.txt]
     set refresh [list eco_parasitics $::env(ECO_SPEF)]
-    puts "ECO scan: [port_delay_build $headroom $::env(PORT_DELAY_ECO_MARGIN) $refresh $::env(HOLD_MARGIN)] port delay cells"
+    puts "ECO scan: [port_delay_build $headroom $::env(PORT_DELAY_ECO_MARGIN) $refresh $::env(PORT_HOLD_ECO_MARGIN)] port delay cells"
     foreach inst $held {
       $inst setPlacementStatus PLACED
     }
