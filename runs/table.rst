@@ -249,3 +249,13 @@ um2 (for synthesis with the ABC buffers that the floorplan removes).
      - 0 (router)
      - 1,517,618
      - trial-grt-repair.rst
+   * - trial-grt-repair, scan round run again with 0.2 ns chain margin
+     - f79db45
+     - sign-off timing group only
+     - +0.096
+     - 0
+     - +0.053 (scan and func, fast)
+     - 0
+     - 0 (router)
+     -
+     - trial-grt-repair.rst

@@ -163,17 +163,41 @@ and exceptions pass; slack fails on scan hold at the typical and fast
 corners; clocks and electrical fail only on their pending rows, which have
 nothing left under them (sign-off fails a stale row).
 
-What is left
-------------
+What was left
+-------------
 
-The scan_in pins still miss hold at the fast corner (-0.080 ns, scan_in[3]
+The scan_in pins still missed hold at the fast corner (-0.080 ns, scan_in[3]
 worst, five delay cells and the port buffer, 194 fF on its wire to the first
 flop). The ECO's own extraction of the scan round's routed database gives
 the same -0.080 ns, while the round, measuring on the extraction with the
-new nets estimated, had brought every scan_in to +0.05 ns: about 0.13 ns
-went between the two. Which nets make it up (the clock nets that the scan
-round's tree balancing changes are only estimated, and so are the chain
-cells' own nets) has not been worked out.
+new nets estimated, had brought every scan_in to +0.05 ns.
+
+The scan round run again
+------------------------
+
+On the trial's func-round database, the scan round was run again with the
+recipe's commands (a makefile that includes ``flow/backend.mk``), first with
+the nets that the round changes left out of the extraction it reads (not
+kept: -0.077 ns at the fast corner), then, at f79db45's settings, with the
+input chains aiming at 0.2 ns of hold (``PORT_HOLD_ECO_MARGIN``). The
+expanded clock path of the miss shows where the 0.13 ns went: the clk_smp
+tree's scan pad, with the wire from scan_clk's port buffer that the round's
+tree balancing had changed, read 0.051 ns in the round's view and 0.189 ns
+once routed and extracted.
+
+With the 0.2 ns margin the round added 84 chain cells (passes 77, 7, 0)
+against 19. The last round (nothing to repair) and the final database
+followed, and sign-off's timing group on it:
+
+.. code-block:: text
+
+   setup_slack  func slow +0.095778, typ +1.733615, fast +2.578284;
+                scan slow +11.578058
+   hold_slack   func slow +0.224692, typ +0.116627, fast +0.053199;
+                scan slow +0.224655, typ +0.116593, fast +0.053189
+   clock_slew_ps 85.927
+   FAIL slack, clocks, electrical: only their pending rows, with nothing
+   under them ("remove the row"); every other item passes
 
 Not run on the trial: drc, lvs, the function groups, power and IR, the own
 checks, and the clock stage with the changed chain builder followed by

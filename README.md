@@ -39,15 +39,18 @@ run `signoff-clean`, written by `signoff run signoff/icecap_crx.toml --record`;
 sign-off's record check on `signoff-make` passed against it.
 
 Since 6c79be1 the flow repairs timing at global route, sizes the scan-mode
-input chains on the extraction, and buffers clock pins with slow edges
-(commits 13b7fd6 to 30338bb). These changes went through routing, the ECO
-and sign-off's timing checks only in run `trial-grt-repair`, which started
-from `signoff-clean`'s clock-stage database
+input chains on the extraction with a hold margin of their own, and buffers
+clock pins with slow edges (commits 13b7fd6 to f79db45). These changes went
+through routing, the ECO and sign-off's timing group only in run
+`trial-grt-repair`, which started from `signoff-clean`'s clock-stage
+database, its scan round run again at f79db45
 ([runs/trial-grt-repair.rst](runs/trial-grt-repair.rst)): func setup
-+0.096 ns at the slow corner, clock-pin slew 85.9 ps, electrical met, and
-scan hold -0.080 ns (fast) left on eight scan_in paths. A `make signoff` at
-today's commit has not run; it would find three of the four pending rows with
-nothing under them, and sign-off fails such a row until it is removed.
++0.096 ns at the slow corner, hold +0.053 ns at worst in both modes,
+clock-pin slew 85.9 ps, electrical met; every timing item passed but the four
+pending rows, which had nothing left under them. drc, lvs, the function
+groups and the own checks did not run on the trial. A `make signoff` at
+today's commit has not run; if it matches the trial, sign-off will fail the
+four pending rows as stale until they are removed.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -59,10 +62,10 @@ nothing under them, and sign-off fails such a row until it is removed.
 | equivalence | final netlist equal to the RTL | 84 of 84 outputs, 6,221 registers and 1,232 SRAM inputs proved | signoff-make, 6c79be1 |
 | size | 32,000 cells planned; 64,000 in the limits file, which sign-off reads as the plan and passes up to 96,000 | 64,244 cells, buffers and ties aside, 244 over 64,000 | signoff-make, 6c79be1 |
 | outline | 1.6:1, 54% at start | die 2,019.4 x 1,262.5 um, core 2,011.7 x 1,255.0 um, 54.0% at synthesis, 56.1% placed (own check: 0.1 point over 54% with 2 points of room), 60.1% final; 54% at 1.6:1 from the placed area would give a core of 2,048 x 1,280 um | signoff-make; own utilization check |
-| setup, slow corner | met in both modes | func -0.237 ns (TNS -3.42, 22 endpoints); typ +1.463, fast +2.407; scan +10.822 ns. Trial at the current flow: func +0.096 ns | signoff-make, 6c79be1; trial-grt-repair, 30338bb |
-| hold, every corner | met in both modes | func +0.053 ns (fast), +0.121 (typ), +0.225 (slow); scan -0.229 (slow), -0.235 (typ), -0.209 ns (fast), scan_in pins to the first flop of their chains, 5 to 7 endpoints. Trial: scan +0.065 (slow), -0.043 (typ), -0.080 ns (fast) | signoff-make, 6c79be1; trial-grt-repair, 30338bb |
-| electrical | Liberty limits, port buffers | every port buffered; one flop output at 315.3 fF against 300 (slow). Trial: met | signoff-make, 6c79be1; trial-grt-repair, 30338bb |
-| clock slew | at most 150 ps at the typical corner | 150.12 ps on one clock pin, both modes. Trial: 85.9 ps | signoff-make, 6c79be1; trial-grt-repair, 30338bb |
+| setup, slow corner | met in both modes | func -0.237 ns (TNS -3.42, 22 endpoints); typ +1.463, fast +2.407; scan +10.822 ns. Trial at the current flow: func +0.096 ns, scan +11.578 ns | signoff-make, 6c79be1; trial-grt-repair, f79db45 |
+| hold, every corner | met in both modes | func +0.053 ns (fast), +0.121 (typ), +0.225 (slow); scan -0.229 (slow), -0.235 (typ), -0.209 ns (fast), scan_in pins to the first flop of their chains, 5 to 7 endpoints. Trial at f79db45: scan +0.225 (slow), +0.117 (typ), +0.053 ns (fast) | signoff-make, 6c79be1; trial-grt-repair, f79db45 |
+| electrical | Liberty limits, port buffers | every port buffered; one flop output at 315.3 fF against 300 (slow). Trial: met | signoff-make, 6c79be1; trial-grt-repair, f79db45 |
+| clock slew | at most 150 ps at the typical corner | 150.12 ps on one clock pin, both modes. Trial: 85.9 ps | signoff-make, 6c79be1; trial-grt-repair, f79db45 |
 | hold cells | under 8% of standard-cell area | 1.21% func, 2.09% scan (with input chains) | own hold-share check, signoff-make |
 | skew, no derates | 0.5 ns clk_smp, 0.6 ns others | clk_smp 0.329, clk_fec 0.045, pclk 0.030, scan_clk 0.329 over all three trees (slow; typ 0.214, fast 0.167) | own clock check, signoff-make |
 | insertion delay | at most 2.7 ns | clk_smp 2.070, scan_clk 2.369 (slow) | own clock check, signoff-make |
@@ -101,9 +104,9 @@ Open:
 - Scan-mode hold from the scan_in pins to the first flop of their chains:
   -0.235 ns at worst in `signoff-make`; in the trial, with the chain builder
   measuring on the extraction and each delay cell at its own corner,
-  -0.043 ns (typ) and -0.080 ns (fast) on 3 and 8 endpoints. The scan round
-  measured +0.05 ns there before its routing; where the 0.13 ns went has not
-  been worked out.
+  -0.080 ns (fast), since the round timed the scan pad on a changed scan
+  clock net 0.138 ns faster than its extraction; with the chains aiming at
+  0.2 ns (f79db45), +0.053 ns in the scan round run again.
 - One flop output over its load limit (u_derotator.read_i_q[26], 315 fF
   against 300) and one clock pin at 150.12 ps against 150 at the typical
   corner in `signoff-make`; both met in the trial.
