@@ -163,8 +163,8 @@ mutants), the
 four-state check and its deliberate failure, the flow from synthesis through
 placement with the floorplan and scan check, and the early sign-off on the
 placed database. From a clean clone with an empty HOME it passed in
-14 min 43 s at commit 0d3bad1, and in 19 min 15 s at 5320e44 with the
-sign-off run of `signoff-make` beside it. Other targets:
+14 min 43 s at commit 0d3bad1, in 19 min 15 s at 5320e44 with the
+sign-off run of `signoff-make` beside it, and in 17 min 8 s at 4ce8d53. Other targets:
 
 | target | what it does |
 |---|---|
