@@ -55,9 +55,8 @@ export PORT_DELAY_ECO_MARGIN = 0.1
 # scan pad with the wire from scan_clk's port buffer read 0.051 ns in the
 # round's view and 0.189 ns once routed and extracted (fast corner), and
 # the scan_in chains, built to +0.05 ns, ended at -0.077 ns (-0.080 ns in
-# the trial itself). A scan_in port has no functional
-# path to pay for more delay, and every other port's chain stays within its
-# functional headroom.
+# the trial itself). A scan_in port has no functional path to pay for more
+# delay, and every other port's chain stays within its functional headroom.
 export PORT_HOLD_ECO_MARGIN = 0.2
 # Setup reserve of the input paths in the func rounds, which the scan round's
 # input chains then use. With 0.5, soft_ready kept a scan-mode hold miss of
