@@ -2,7 +2,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned 32,000 cells; this is the ceiling
+# planned size: about 64,000 cells at the narrowest symbol width (6 bits),
+# against a first estimate of 32,000
 cells = 64000
 
 [limits]
@@ -87,3 +88,10 @@ min = 3996
 [[goal]]
 figure = "bench_max_adc_to_tuning_cycles"
 max = 8
+
+# outline at RTL freeze: 1.6:1 at 54% starting utilization gives a die of
+# 2,019.36 x 1,262.52 um (2,549,476 um2); 1% either way
+[[goal]]
+figure = "die_area_um2"
+min = 2524000
+max = 2575000
