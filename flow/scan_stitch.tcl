@@ -1,14 +1,17 @@
 # Scan stitching after global placement
 
 # Flops are cut into eight bands by height with equal counts, and each band is
-# one chain. Inside a band the chain visits one clock tree after another and
-# snakes through stripes a few rows high. A lockup latch on the launching
+# one chain. The scan pins are on the east edge, so a chain starts at the flop
+# nearest its scan_in pin and ends at the one nearest its scan_out pin. In
+# between it visits one clock tree after another, and each tree's flops are
+# taken in a U: westward through columns of the band's half nearer the pins
+# and back eastward through the other half. A lockup latch on the launching
 # flop's clock joins two trees, since execute_dft_plan adds none.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set chain_count $::env(SCAN_CHAINS)
-set stripe_height [expr {round(4 * 3.78 * $dbu)}]
+set column_width [expr {round(40 * $dbu)}]
 set sync_first_stage $::env(SYNC_FIRST_STAGE)
 
 # A clock pin's tree is named after the cell at its root, which is the clock
@@ -61,6 +64,29 @@ proc new_cell {master_name name x y} {
   return $inst
 }
 
+# A pin's centre, and the flop of a list nearest a point
+proc pin_centre {name} {
+  set box [[$::block findBTerm $name] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc nearest {flops point exclude} {
+  lassign $point point_x point_y
+  set best {}
+  foreach flop $flops {
+    lassign $flop inst x y
+    set distance [expr {abs($x - $point_x) + abs($y - $point_y)}]
+    if {$flop ne $exclude && ($best eq "" || $distance < $best_distance)} {
+      set best $flop
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no flop left to end a chain"
+  }
+  return $best
+}
+
 # Flops with their place and tree
 set flops {}
 foreach inst [$block getInsts] {
@@ -80,38 +106,75 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set length [expr {$total / $chain_count + ($chain < $total % $chain_count ? 1 : 0)}]
   set band [lrange $flops $start [expr {$start + $length - 1}]]
   incr start $length
+
+  # Ends of the chain
   set band_bottom [lindex $band 0 2]
-
-  # Order within the band
-  set keyed {}
+  set band_top [lindex $band end 2]
+  set band_middle [expr {($band_bottom + $band_top) / 2}]
+  set east [tcl::mathfunc::max {*}[lmap flop $band {lindex $flop 1}]]
+  set first [nearest $band [pin_centre "scan_in\[$chain\]"] {}]
+  set first_tree [lindex $first 3]
+  set trees [lsort -unique [lmap flop $band {lindex $flop 3}]]
+  set candidates {}
   foreach flop $band {
-    lassign $flop inst x y root
-    set stripe [expr {($y - $band_bottom) / $stripe_height}]
-    set along [expr {$stripe % 2 ? -$x : $x}]
-    lappend keyed [list $root $stripe $along $flop]
+    set name [string map {\\ {}} [[lindex $flop 0] getName]]
+    if {[regexp $sync_first_stage $name] || $flop eq $first} {
+      continue
+    }
+    if {[llength $trees] > 1 && [lindex $flop 3] eq $first_tree} {
+      continue
+    }
+    lappend candidates $flop
   }
-  set keyed [lsort -integer -index 2 $keyed]
-  set keyed [lsort -integer -index 1 $keyed]
-  set keyed [lsort -index 0 $keyed]
-  set order {}
-  foreach entry $keyed {
-    lappend order [lindex $entry 3]
-  }
-
-  # A first synchronizer stage may not end a chain, so the last flop swaps
-  # with the nearest one before it that is not such a stage.
-  set last [expr {[llength $order] - 1}]
-  for {set index $last} {$index >= 0} {incr index -1} {
-    set name [string map {\\ {}} [[lindex $order $index 0] getName]]
-    if {![regexp $sync_first_stage $name]} {
-      break
+  set last [nearest $candidates [pin_centre "scan_out\[$chain\]"] $first]
+  set last_tree [lindex $last 3]
+  set tree_order [list $first_tree]
+  foreach tree $trees {
+    if {$tree ne $first_tree && $tree ne $last_tree} {
+      lappend tree_order $tree
     }
   }
-  if {$index != $last} {
-    set keep [lindex $order $index]
-    lset order $index [lindex $order $last]
-    lset order $last $keep
+  if {$last_tree ne $first_tree} {
+    lappend tree_order $last_tree
   }
+
+  # Order within the band
+  # The first tree goes out through the half nearer the scan_in pin, every
+  # later one through the other half, so that the last comes back nearer
+  # the pins.
+  set pin_y [lindex [pin_centre "scan_in\[$chain\]"] 1]
+  set near_upper [expr {$pin_y > $band_middle}]
+  set order [list $first]
+  foreach tree $tree_order {
+    set out_upper [expr {$tree eq $first_tree ? $near_upper : !$near_upper}]
+    set out {}
+    set back {}
+    foreach flop $band {
+      lassign $flop inst x y root
+      if {$root ne $tree || $flop eq $first || $flop eq $last} {
+        continue
+      }
+      set upper [expr {$y > $band_middle}]
+      set column [expr {($east - $x) / $column_width}]
+      if {$upper == $out_upper} {
+        # westward
+        set rising [expr {($column % 2 == 0) != $upper}]
+        lappend out [list $column [expr {$rising ? $y : -$y}] $flop]
+      } else {
+        # eastward
+        set column [expr {-$column}]
+        set rising [expr {($column % 2 == 0) == $upper}]
+        lappend back [list $column [expr {$rising ? $y : -$y}] $flop]
+      }
+    }
+    foreach pass [list $out $back] {
+      set pass [lsort -integer -index 1 $pass]
+      foreach entry [lsort -integer -index 0 $pass] {
+        lappend order [lindex $entry 2]
+      }
+    }
+  }
+  lappend order $last
 
   # Links
   set scan_in [[$block findBTerm "scan_in\[$chain\]"] getNet]
