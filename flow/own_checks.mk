@@ -20,6 +20,7 @@ SHELL = /bin/bash
 # ECO's with renamed nets, and its parasitics come from the finishing stage.
 FLOW_BUILD = $(FLOW_ROOT)/build/flow
 BACKEND_BUILD ?= $(FLOW_BUILD)
+FLOORPLAN_DB ?= $(FLOW_BUILD)/2_floorplan.odb
 PLACED_DB ?= $(FLOW_BUILD)/4_place.odb
 ECO_DB ?= $(BACKEND_BUILD)/final.odb
 ECO_SPEF ?= $(BACKEND_BUILD)/final.spef
@@ -57,7 +58,7 @@ own-clock-tree:
 	  $(OPENROAD) scripts/clock_tree_report.tcl,clock_tree)
 
 own-utilization:
-	$(call run_check,PLACED_DB=$(PLACED_DB) FINAL_DB=$(ECO_DB) OUTLINE_ASPECT=$(OUTLINE_ASPECT) \
+	$(call run_check,FLOORPLAN_DB=$(FLOORPLAN_DB) PLACED_DB=$(PLACED_DB) FINAL_DB=$(ECO_DB) OUTLINE_ASPECT=$(OUTLINE_ASPECT) \
 	  $(OPENROAD) scripts/utilization.tcl,utilization)
 
 # A check on a bad input must fail, and for the expected reason. The
@@ -124,9 +125,12 @@ own-clock-tree-bad: | $(BAD_BUILD)
 	$(OPENROAD) $(BAD_BUILD)/weak_leaf.tcl 2>&1 | tee $(BAD_BUILD)/weak_leaf.log; test $${PIPESTATUS[0]} -eq 0
 	$(call expect_failure,CLOCK_DB=$(BAD_BUILD)/weak_leaf.odb CLOCK_SPEF=$(ECO_SPEF) CLOCK_LOG_DIR=$(BAD_BUILD)/clock \
 	  $(OPENROAD) scripts/clock_tree_report.tcl,clock_tree,^FAIL func/clk_smp/slow/skew:,a slow clk_smp leaf)
+	$(call expect_failure,CLOCK_DB=$(ECO_DB) CLOCK_SPEF=$(ECO_SPEF) CLOCK_LOG_DIR=$(BAD_BUILD)/clock_means \
+	  CLOCK_MODES=scan CLOCK_MEANS_LIMIT=0.001 \
+	  $(OPENROAD) scripts/clock_tree_report.tcl,clock_means,^FAIL scan/slow/tree_means:,a tree-means limit of 0.001 ns)
 
 own-utilization-bad:
-	$(call expect_failure,PLACED_DB=$(PLACED_DB) FINAL_DB=$(ECO_DB) OUTLINE_ASPECT=1.0 \
-	  $(OPENROAD) scripts/utilization.tcl,utilization,^FAIL (placed|final)/die_aspect:,an aspect target of 1.0)
+	$(call expect_failure,FLOORPLAN_DB=$(FLOORPLAN_DB) PLACED_DB=$(PLACED_DB) FINAL_DB=$(ECO_DB) OUTLINE_ASPECT=1.0 \
+	  $(OPENROAD) scripts/utilization.tcl,utilization,^FAIL (starting|placed|final)/die_aspect:,an aspect target of 1.0)
 
 endif

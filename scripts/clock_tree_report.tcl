@@ -2,7 +2,11 @@
 
 set skew_limits [dict create clk_smp 0.5 clk_fec 0.6 pclk 0.6 scan_clk 0.6]
 set insertion_limit 2.7
+set means_limit [expr {[info exists ::env(CLOCK_MEANS_LIMIT)] ? $::env(CLOCK_MEANS_LIMIT) : 0.1}]
 set modes [dict create func {clk_smp clk_fec pclk} scan {scan_clk}]
+if {[info exists ::env(CLOCK_MODES)]} {
+  set modes [dict filter $modes key {*}$::env(CLOCK_MODES)]
+}
 set corners {slow typ fast}
 
 # One session a mode and corner
@@ -38,7 +42,7 @@ if {![info exists ::env(CLOCK_SESSION)]} {
           incr failures
         }
       }
-      set expected [expr {2 * [llength [dict get $modes $mode]] + 1}]
+      set expected [expr {2 * [llength [dict get $modes $mode]] + 1 + ($mode eq "scan")}]
       if {$status != 0 || [llength $lines] != $expected} {
         puts "FAIL $mode/$corner/session: [llength $lines] items, exit status $status, see $log ($expected items, status 0)"
         incr failures
@@ -138,4 +142,60 @@ foreach clock [dict get $modes $mode] {
   set label [expr {$skew <= $skew_limit ? "PASS" : "FAIL"}]
   puts [format "%s %s/%s/%s/skew: %.3f ns, %.3f to %.3f ns (at most %.1f ns)" \
     $label $mode $clock $corner $skew $earliest $latest $skew_limit]
+}
+
+# Scan tree means
+# In scan mode scan_clk drives all three trees through their multiplexers,
+# and the trees' mean arrivals must agree at every corner. A sink belongs to
+# the multiplexer found by walking its clock net up through buffers,
+# inverters and clock gates. The tree builder's dummy loads are no sinks.
+proc clock_tree_of {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  while {1} {
+    set net [$iterm getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match *_mux.u_mux [$inst getName]]} {
+      return [$inst getName]
+    }
+    if {![regexp {^sg13g2_(buf|inv|lgcp|slgcp)_} [[$inst getMaster] getName]]} {
+      return ""
+    }
+    set iterm [$inst findITerm [expr {[$inst findITerm CLK] eq "NULL" ? "A" : "CLK"}]]
+  }
+}
+
+if {$mode eq "scan"} {
+  set sums [dict create]
+  set counts [dict create]
+  set strays 0
+  foreach pin [dict get $sinks scan_clk] {
+    set tree [clock_tree_of $pin]
+    if {$tree eq ""} {
+      incr strays
+      continue
+    }
+    if {![dict exists $sums $tree]} {
+      dict set sums $tree 0.0
+      dict set counts $tree 0
+    }
+    dict set sums $tree [expr {[dict get $sums $tree] + [get_property $pin arrival_max_rise]}]
+    dict incr counts $tree
+  }
+  set means {}
+  dict for {tree sum} $sums {
+    lappend means [list $tree [expr {$sum / [dict get $counts $tree]}] [dict get $counts $tree]]
+  }
+  set means [lsort -real -index 1 $means]
+  if {[llength $means] != 3 || $strays > 0} {
+    puts "FAIL scan/$corner/tree_means: [llength $means] trees, $strays sinks under no multiplexer (three trees, none)"
+  } else {
+    set spread [expr {[lindex $means end 1] - [lindex $means 0 1]}]
+    set label [expr {$spread <= $means_limit ? "PASS" : "FAIL"}]
+    puts [format "%s scan/%s/tree_means: spread %.3f ns, %s (at most %.3f ns)" $label $corner $spread \
+      [join [lmap entry $means {format "%s %.3f ns over %d sinks" {*}$entry}] ", "] $means_limit]
+  }
 }

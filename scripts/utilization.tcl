@@ -1,4 +1,4 @@
-# Utilization and outline of the placed and the final database
+# Utilization and outline at the floorplan, after placement and at the end
 
 set target_aspect $::env(OUTLINE_ASPECT)
 set aspect_tolerance 0.05
@@ -69,7 +69,7 @@ proc measure {stage path} {
   return $result
 }
 
-foreach {stage path} [list placed $::env(PLACED_DB) final $::env(FINAL_DB)] {
+foreach {stage path} [list starting $::env(FLOORPLAN_DB) placed $::env(PLACED_DB) final $::env(FINAL_DB)] {
   set area [measure $stage $path]
   dict with area {}
   if {$cells == 0} {
@@ -89,14 +89,15 @@ foreach {stage path} [list placed $::env(PLACED_DB) final $::env(FINAL_DB)] {
   }
 
   # Utilization
-  # The floorplan sizes the core so that cells and macros fill 54% of it,
-  # and that figure is judged at placement. Cells over the core area that
-  # the macros leave free are reported beside it, without a limit.
+  # The floorplan sizes the core so that the synthesized cells and the
+  # macros fill 54% of it, and that starting figure is judged. Placement and
+  # the tree add buffers, so the later figures are reported without a limit,
+  # as are the cells over the core area that the macros leave free.
   set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
   set free_utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
   set figure [format "%.1f%%, %d cells of %.0f um2 and macros of %.0f um2 in %.0f um2" \
     $utilization $cells $cell_area $macro_area $core_area]
-  if {$stage eq "placed"} {
+  if {$stage eq "starting"} {
     item [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
       $stage/utilization $figure [format "%.0f%% within %.0f points" $target_utilization $utilization_tolerance]
   } else {
