@@ -6,11 +6,11 @@ icecap_crx,core_area_um2,2.52458e+06
 icecap_crx,die_area_um2,2.54948e+06
 icecap_crx,excepted_endpoints,250
 icecap_crx,exceptions,39
-icecap_crx,hold_slack_ns,-0.233558
+icecap_crx,hold_slack_ns,0.053189
 icecap_crx,max_delays_ns,35.272
 icecap_crx,period_ns,7.272
 icecap_crx,power_mw,108.041
-icecap_crx,setup_slack_ns,-0.189471
+icecap_crx,setup_slack_ns,0.095778
 icecap_crx,synth_cells,131903
 icecap_crx,timed_endpoints,40747
 icecap_crx,wire_length_um,3.22489e+06
