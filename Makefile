@@ -3,7 +3,7 @@ SHELL := /bin/bash
 CONFIG := signoff/icecap_crx.toml
 PYTHON ?= python3
 
-.PHONY: all ci bench mutants coverage cases four-state early signoff power-sources clean
+.PHONY: all ci bench mutants coverage cases four-state early signoff power-sources handoff clean
 
 all: bench
 
@@ -27,6 +27,7 @@ four-state:
 -include flow/flow.mk
 -include flow/backend.mk
 -include flow/own_checks.mk
+-include flow/handoff.mk
 
 # The back end starts from the placed database, which flow.mk builds in a
 # make of its own, so each back-end target brings it up to date first.
