@@ -24,3 +24,4 @@ write_verilog -remove_cells $::env(FILL_CELLS) $backend_build/final.v
 
 source flow/parasitics.tcl
 extract_kit_parasitics $backend_build/final.spef
+write_rc_corners $backend_build/final.spef
