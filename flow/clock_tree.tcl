@@ -16,6 +16,9 @@ proc clock_sinks {net} {
           lappend sinks {*}[clock_sinks [$output getNet]]
         }
       }
+    } elseif {[regexp {^sg13g2_(inv|antenna)} $master]} {
+      # the tree builder's dummy loads and the router's diodes
+      continue
     } else {
       lappend sinks $iterm
     }

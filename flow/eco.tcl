@@ -288,10 +288,12 @@ if {[violations] || [scan_imbalance $roots] || $marked_by_router} {
   }
   # Scan tree balance
   # A pad is added ahead of the earliest tree, or taken from the latest one
-  # while that stands out, until the means agree. The pads' own wires are
-  # only estimated here, like every other net while the balance runs.
+  # while that stands out, until the means agree. The means are taken on the
+  # extraction with only the changed nets estimated: on placement estimates
+  # alone, the scan round of run trial-grt-repair balanced the trees to
+  # 0.058 ns, and their extraction read 0.104 ns at the slow corner.
   if {$mode eq "scan"} {
-    estimate_parasitics -placement
+    eco_parasitics $::env(ECO_SPEF)
     for {set step 0} {$step < 40} {incr step} {
       set means [tree_means $roots]
       lassign [lindex $means 0] early early_mean
@@ -305,7 +307,7 @@ if {[violations] || [scan_imbalance $roots] || $marked_by_router} {
       } else {
         add_scan_pad $early
       }
-      estimate_parasitics -placement
+      eco_parasitics $::env(ECO_SPEF)
     }
     scan_imbalance $roots
     global_connect
@@ -319,8 +321,8 @@ if {[violations] || [scan_imbalance $roots] || $marked_by_router} {
   # as fast, and the round that reported +0.145 ns measured -0.697 ns once
   # extracted. The estimate comes after the incremental global route has
   # started and the clock nets are split, and in a scan round after the tree
-  # balancing, which runs on estimates alone; made before them,
-  # repair_design stopped with EST-0104 (inconsistent parasitics state).
+  # balancing; made before them, repair_design stopped with EST-0104
+  # (inconsistent parasitics state).
   estimate_parasitics -placement
   read_rc_corners $::env(ECO_SPEF)
 
