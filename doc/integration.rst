@@ -2,61 +2,509 @@ Integration notes
 =================
 
 Icecap-CRX is delivered as one flat hard block, ``icecap_crx``, for IHP
-SG13G2. This page lists what the chip must provide and what it may assume.
+SG13G2. It holds about 64,000 logic cells and seven SRAMs, runs on three
+asynchronous functional clocks and one scan clock, and has two modes, func
+and scan.
 
-Placement and pins
-------------------
+The figures below come from run ``signoff-make`` (commit 6c79be1), and every
+table names the run that made its figures. That layout is not signed off.
+Its open items (func setup at the slow corner, scan-mode hold at the scan_in
+pins, one load and one clock slew over their limits) are listed under Status
+in the project overview, and the two that touch the ports are repeated under
+Port timing below. A later run will replace these figures.
 
-The block is a rectangle at 1.6:1 with its long side south. The front end and
-the FEC abut the south edge. The ADC bus takes the western part of the south
-edge in the front end's bit order (``adc_data[0]`` westmost), followed by
-adc_valid, clk_smp and rst_smp_n, then the tuning word and strobe, then the
-FEC group in the FEC's order. The APB pins are on the north edge near the
-north-east corner, and the test pins on the east edge. The pin-order files in
-``flow/pins/`` are the authority for the order.
+Outline
+-------
 
-Every signal pin has a cell of its own behind it: an output is driven by a
-buffer that drives nothing else, and an input reaches one buffer or the
-first cell of its scan-mode delay chain. The clock pins drive one
-sg13g2_buf_16 each. Outputs that read as zero (the prdata bits that no
-register field reaches) stay on their tie cells. The pin budgets of
-``constraints/`` count from the clock at the block's own pin.
+The block is a rectangle at 1.6:1 with its long side along the south edge.
+The standard-cell rows start a whole number of sites and rows inside the
+outline, so the core is inset by 3.84 um on the west and east and by 3.78 um
+on the south and north.
 
-Clocks and resets
------------------
+.. list-table:: Outline (run signoff-make)
+   :header-rows: 1
+   :widths: 40 60
 
-clk_smp, clk_fec and pclk are asynchronous to each other. Each passes a
-clock multiplexer inside the block that selects scan_clk when test_mode is
-high, so the chip's test controller needs only scan_clk, scan_en and
-test_mode to shift the eight chains. test_mode must be static in functional
-operation.
+   * - item
+     - value
+   * - die
+     - 2,019.36 x 1,262.52 um (1.599:1), origin at the south-west corner
+   * - core
+     - 2,011.68 x 1,254.96 um, from (3.84, 3.78) um
+   * - standard cells, final
+     - 1,123,812 um2, 60.1% of the core with the SRAMs
+   * - SRAMs
+     - six bank SRAMs in three columns under the north edge, the FIFO SRAM in
+       the south-east, 30 um off the core's east edge
 
-Each domain has its own active-low reset pin with asynchronous assertion.
-Release is synchronized inside the block. A reset of one domain alone is
-allowed at any time and its effect on the other domains is given in
-:doc:`interface`.
+The six bank SRAMs and the FIFO SRAM each have a 10 um hard placement halo
+inside the block. The chip sees none of this, since the abstract blocks every
+layer from Metal1 to TopMetal1 over the die. Its obstruction starts 3.84 um
+east of the west edge (run ``signoff-make``), and the strip west of that holds
+no shapes of ours, but it is not meant as a routing channel. TopMetal2 over
+the block belongs to the chip.
+
+The block asks for no halo of its own around the outline. Inside it, only the
+pins and the wires that reach them come within about 2.8 um of the edge, the
+supply straps stop 3.15 um short of the south and north edges, and the
+Metal1 rails stop at the core (run ``signoff-make``, measured on the final
+layout). We have not run DRC with anything abutted, so the chip's halo and
+its spacing to the south-edge neighbours are the chip team's to check.
+
+Pins
+----
+
+Signal pins sit on three edges, with none on the west. Each is a 0.2 x 0.8 um
+rectangle that touches the die edge, on Metal2 on the south and north edges
+and on Metal3 on the east edge. The pin-order files of the hand-off set give
+every pin in order along its edge and are the authority.
+
+.. list-table:: Pin edges (run signoff-make)
+   :header-rows: 1
+   :widths: 10 9 41 20 20
+
+   * - edge
+     - layer
+     - order
+     - span along the edge
+     - pitch
+   * - south
+     - Metal2
+     - west to east: ``adc_data[0]`` to ``adc_data[95]``, adc_valid,
+       clk_smp, rst_smp_n, ``tune_word[0]`` to ``tune_word[15]``,
+       tune_strobe, ``soft_data[0]`` to ``soft_data[31]``, soft_valid,
+       soft_ready, clk_fec, rst_fec_n (152 pins)
+     - x = 19.68 to 1,999.20 um
+     - 12.96 to 13.44 um
+   * - north
+     - Metal2
+     - west to east: pclk, presetn, psel, penable, pwrite, ``paddr[0:11]``,
+       ``pwdata[0:31]``, ``prdata[0:31]``, pready, pslverr (83 pins)
+     - x = 1,744.32 to 1,999.20 um, east of the bank SRAMs
+     - 2.88 to 3.36 um
+   * - east
+     - Metal3
+     - south to north: test_mode, scan_en, scan_clk, then ``scan_in[n]``
+       and ``scan_out[n]`` in pairs from n = 0 to 7 (19 pins)
+     - y = 299.04 to 931.14 um, between the FIFO SRAM and the banks
+     - 34.86 to 35.28 um
+
+The front end and the FEC abut the south edge with fixed pins, so the ADC
+bus keeps the front end's bit order and the FEC group keeps the FEC's order.
+
+Every signal pin has a cell of its own behind it. An output is driven by a
+buffer that drives nothing else, an input reaches one buffer or the first
+cell of its hold delay chain, and each clock pin drives one sg13g2_buf_16.
+The prdata bits that no register field reaches stay on their tie cells and
+read 0.
 
 Power
 -----
 
-The supply pins are the block's TopMetal1 straps, running north to south.
-TopMetal2 belongs to the chip. We assume that the chip's TopMetal2 straps
-cross the block's TopMetal1 straps at least every 150 um and feed each rail
-at every crossing, and our static IR-drop figures are computed with feed
-points at those crossings only. The requirement allows 2% of the supply per
-rail for the whole chip. The block's own drop must therefore stay well inside
-that figure, and the chip's share of the drop above TopMetal1 is the
-integrator's.
+The supply pins are the block's TopMetal1 straps, 4 um wide every 75 um,
+running north to south over the whole height. Inside the block the Metal1
+rails reach TopMetal1 through their own via stacks, and Metal5 straps stand
+only over the SRAMs (:doc:`specification`, Power). Nothing of ours lies above
+TopMetal1.
 
-Hand-off views
---------------
+.. list-table:: Supply pins (run signoff-make)
+   :header-rows: 1
+   :widths: 12 88
 
-``make flow-views`` writes the GDS (``final.gds``), the LEF abstract
-(``icecap_crx.lef``), Liberty at the slow, typical and fast corners
-(``icecap_crx_slow.lib`` and so on, each written in a session with only its
-corner loaded), the scan netlist (``final.v``), SPEF and the SDC of both modes
-into ``build/views/``. ``make own-hold-share`` lists, for each mode and corner,
-the area of cells added for hold against the standard-cell area. The views of
-run ``signoff-clean`` come from a layout that still misses func setup and
-scan hold from the scan_in pins (see the README), so they are for trial
-integration only.
+   * - net
+     - TopMetal1 straps
+   * - VDD
+     - 27 straps with their west sides at x = 29.84 + 75k um (k = 0 to
+       26), from y = 3.56 to 1,258.96 um
+   * - VSS
+     - 27 straps, x = 21.84 + 75k um, from y = 3.15 to 1,259.37 um, and two
+       short pieces at x = 1,255.92 um between the middle and eastern bank
+       columns
+
+The chip's TopMetal2 is assumed to cross our straps with a VDD and a VSS strap
+at least every 150 um and to feed each rail at every crossing. Our static
+IR-drop figures use ideal feeds at exactly those crossings and nowhere else,
+at y = 75, 225, ..., 1,125 um on every strap (216 points for VDD and 218 for
+VSS in run ``signoff-make``). A coarser TopMetal2 pitch, or crossings that
+feed only one rail, makes our drop larger, and the figures below then no
+longer hold.
+
+The requirement allows a static drop of 2% of the supply per rail for the
+whole chip. The drops of the chip grid, the TopMetal2 crossings and the block
+add up, so the block's own share is stated here together with what it leaves
+for everything above TopMetal1.
+
+.. list-table:: Static IR drop per rail, typical corner, 1.2 V, workload power (run signoff-make)
+   :header-rows: 1
+
+   * - rail
+     - block's drop
+     - share of the 2% limit
+     - left for the chip
+   * - VDD
+     - 1.66 mV (0.138%)
+     - 6.9%
+     - 22.3 mV (1.862%)
+   * - VSS
+     - 1.34 mV (0.112%)
+     - 5.6%
+     - 22.7 mV (1.888%)
+
+The block draws 108.0 mW in the bench's workload at the typical corner (run
+``signoff-make``), about 90 mA from 1.2 V. The drop was computed at the
+typical corner only. Dynamic drop was not measured, and neither was the
+static drop at the slow and fast corners.
+
+Clocks
+------
+
+clk_smp (137.5 MHz), clk_fec (125 MHz) and pclk (50 MHz) are asynchronous to
+each other. Each passes a clock multiplexer inside the block that selects
+scan_clk (25 MHz) when test_mode is high, so in scan mode all three trees run
+from scan_clk. The port budgets assume an sg13g2_buf_4 driving every input,
+the clock pins included.
+
+The insertion delay of a clock is the arrival of its rising edge at the
+register, latch and SRAM clock pins, with the edge at our pin as time zero
+and without derates. The earliest and latest arrivals come from the own
+clock check, and the means were computed with OpenROAD on the final database
+of run ``signoff-make`` in the same way, each mode and corner in a session of
+its own with the SPEF of the finishing stage.
+
+.. list-table:: Func-mode insertion delay in ns, earliest to latest, mean in parentheses (run signoff-make)
+   :header-rows: 1
+
+   * - clock pin
+     - sinks
+     - slow
+     - typical
+     - fast
+   * - clk_smp
+     - 5,846
+     - 1.741 to 2.070 (1.933)
+     - 1.130 to 1.344 (1.256)
+     - 0.788 to 0.955 (0.878)
+   * - clk_fec
+     - 222
+     - 0.774 to 0.819 (0.799)
+     - 0.492 to 0.530 (0.512)
+     - 0.333 to 0.367 (0.349)
+   * - pclk
+     - 165
+     - 0.802 to 0.832 (0.825)
+     - 0.513 to 0.539 (0.531)
+     - 0.347 to 0.371 (0.363)
+
+In scan mode scan_clk reaches all 6,233 sinks (run ``signoff-make``) through
+the clock multiplexers. The three functional trees then form one scan tree,
+so their means must stay close to keep shift and capture paths between them
+within hold.
+
+.. list-table:: Scan-mode insertion delay from scan_clk in ns, mean with earliest to latest (run signoff-make)
+   :header-rows: 1
+
+   * - tree
+     - slow
+     - typical
+     - fast
+   * - clk_smp's
+     - 2.233 (2.040 to 2.369)
+     - 1.478 (1.352 to 1.567)
+     - 1.056 (0.967 to 1.133)
+   * - clk_fec's
+     - 2.336 (2.311 to 2.356)
+     - 1.517 (1.498 to 1.535)
+     - 1.073 (1.057 to 1.091)
+   * - pclk's
+     - 2.262 (2.240 to 2.270)
+     - 1.487 (1.468 to 1.495)
+     - 1.061 (1.045 to 1.070)
+   * - spread of the means
+     - 0.103
+     - 0.039
+     - 0.017
+
+The spread at the slow corner is just over the specification's budget of
+0.1 ns (:doc:`specification`, Clocking).
+
+The port budgets below already contain these insertion delays, because they
+are referred to the clock at our pin. The chip's clock tree should therefore
+balance our clock pins against the neighbours' clock pins as plain leaves.
+If it instead pulls our pin early to line up our internal registers with the
+neighbours' registers, every budget moves by the amount pulled in, and the
+neighbours' shares must be worked out again.
+
+Port timing
+-----------
+
+All budgets count from the rising edge of the clock at our pin. Skew between
+the clock at our pin and at the neighbour's pin counts against the
+neighbour's share. Inputs are assumed to be driven by an sg13g2_buf_4, and
+outputs see 10 fF. A weaker driver or a larger load must be checked with the
+Liberty views.
+
+.. list-table:: Port budgets at our pin
+   :header-rows: 1
+   :widths: 22 9 9 25 35
+
+   * - ports
+     - mode
+     - clock
+     - budget
+     - the neighbour must meet
+   * - adc_data, adc_valid
+     - func
+     - clk_smp
+     - input, 0.3 ns min, 3.3 ns max
+     - the front end's data changes no earlier than 0.3 ns and settles no
+       later than 3.3 ns after the edge
+   * - tune_word, tune_strobe
+     - func
+     - clk_smp
+     - output, 0 ns min, 2.9 ns max
+     - the DAC's setup time plus wire at most 2.9 ns, its hold time less
+       wire at most 0 ns
+   * - soft_data, soft_valid
+     - func
+     - clk_fec
+     - output, 0 ns min, 3.6 ns max
+     - the FEC's setup time plus wire at most 3.6 ns, its hold time less
+       wire at most 0 ns
+   * - soft_ready
+     - func
+     - clk_fec
+     - input, 0 ns min, 3.6 ns max
+     - the FEC's soft_ready changes no earlier than the edge and settles no
+       later than 3.6 ns after it
+   * - psel, penable, pwrite, paddr, pwdata
+     - func
+     - pclk
+     - input, 0 ns min, 10 ns max
+     - the APB master's request changes no earlier than the edge and settles
+       no later than 10 ns after it
+   * - prdata, pready, pslverr
+     - func
+     - pclk
+     - output, 0 ns min, 10 ns max
+     - the master's setup time plus wire at most 10 ns, its hold time less
+       wire at most 0 ns
+   * - rst_smp_n, rst_fec_n, presetn
+     - func
+     - own clock
+     - asynchronous assertion, and inside the block the pin reaches its
+       synchronizer within one period of that clock
+     - no timing against the clock, since release is synchronized inside
+       the block
+   * - every port
+     - scan
+     - scan_clk
+     - 0 ns min, 20 ns max each way
+     - the test controller changes inputs between 0 and 20 ns after the
+       edge and captures outputs with at most 20 ns of its own
+
+The layout of run ``signoff-make`` misses two of these budgets from the
+inside. Both are met in run ``trial-grt-repair``, a trial of the current flow
+that did not run the whole sign-off.
+
+.. list-table:: Port misses of the present layout (run signoff-make)
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - path
+     - slack
+     - meaning for the neighbour
+   * - soft_ready to the FIFO read side, func, slow corner
+     - -0.237 ns setup
+     - soft_ready must settle by 3.363 ns after clk_fec at the slow corner
+       for this layout
+   * - scan_in to the first flop of its chain, scan
+     - -0.235 ns hold (typical), -0.229 (slow), -0.209 (fast)
+     - scan_in must not change within 0.235 ns after the scan_clk edge
+
+The interfaces themselves, with the meaning of every port, are in
+:doc:`interface`.
+
+Scan
+----
+
+Every register of the block is a scan flop on one of eight chains. test_mode
+high selects scan_clk at the three clock multiplexers and takes each reset
+pin past its synchronizer. scan_en high shifts and scan_en low captures. The
+scan constraints leave scan_en free, so shift and capture paths are both
+timed. In functional operation test_mode and scan_en
+must be low, and scan_clk and scan_in should be held low, since the func
+constraints assume all four constant at 0.
+
+.. list-table:: Scan chains (run signoff-make)
+   :header-rows: 1
+
+   * - chain
+     - in
+     - out
+     - flops
+     - lockup latches
+   * - 0
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     - 778
+     - 1
+   * - 1
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+     - 778
+     - 0
+   * - 2
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+     - 778
+     - 0
+   * - 3
+     - ``scan_in[3]``
+     - ``scan_out[3]``
+     - 778
+     - 1
+   * - 4
+     - ``scan_in[4]``
+     - ``scan_out[4]``
+     - 778
+     - 1
+   * - 5
+     - ``scan_in[5]``
+     - ``scan_out[5]``
+     - 777
+     - 1
+   * - 6
+     - ``scan_in[6]``
+     - ``scan_out[6]``
+     - 777
+     - 0
+   * - 7
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+     - 777
+     - 0
+
+The chains hold 6,221 flops (run ``signoff-make``). None of them inverts, and
+a lockup latch adds no shift cycle, so a full load takes 778 scan_clk cycles.
+The own scan shift check passed 256 bits through each chain of the final
+netlist (run ``signoff-make``), in a simulation with zero cell delays. Where a
+chain passes from one clock tree to another, a lockup latch on the launching
+flop's clock joins them. The chain file of the hand-off set gives the order of
+the flops.
+
+Each scan_out is driven by an AND of the chain's last flop and test_mode, so
+it reads 0 in functional operation.
+
+In scan mode each reset pin reaches its domain's registers directly through
+the bypass multiplexer of its reset synchronizer, so the test controller owns
+the resets. rst_smp_n, rst_fec_n and presetn must be high during shift,
+because a low pin clears its domain's flops and with them the chain contents.
+They are timed as ordinary scan-mode inputs.
+
+The SRAMs are not on the chains, and the block contains no memory test.
+
+Resets
+------
+
+Each domain has its own active-low reset pin. Assertion is asynchronous, and
+release passes a two-stage synchronizer on the domain's own clock, so the
+pin needs no timing against the clock but the clock must run for the release
+to take effect. A reset of one domain alone is allowed at any time. The
+domains then clear their crossings through handshakes, which need the clocks
+on both sides of each crossing running.
+
+.. list-table:: A reset of one domain alone
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - pin
+     - effect
+     - first access after release
+   * - rst_smp_n
+     - The datapath and the FIFO's contents are lost, tune_word goes to 0
+       and tune_strobe stays low. The APB registers keep their values.
+     - The front end may drive words at once. Those before the
+       configuration has arrived are ignored, and the first word with
+       adc_valid high after it is window 0. SNAPSHOT bit 1 reads 0 once the
+       configuration is in place.
+   * - rst_fec_n
+     - The FIFO's read side and the soft output are reset, soft_valid is
+       low, and the datapath runs on.
+     - soft_valid rises with the first word written after the handshake.
+       Words completed in between are discarded and counted.
+   * - presetn
+     - The APB registers take their reset values, which then go to the
+       datapath in a configuration transfer.
+     - pready is low in reset and for two to three pclk cycles after
+       release, so the master must honour pready. An access in the first
+       cycle after the synchronized release takes one wait state.
+
+The full sequences are in :doc:`interface` (Datapath at the ports, Resets of
+one domain under APB registers, and Resets under Soft-decision FIFO), and the
+start of the datapath in :doc:`specification` (Sample windows and start).
+
+SRAM test inputs
+----------------
+
+The seven SRAMs are the kit's RM_IHPSG13_1P_256x32_c2_bm_bist (six) and
+RM_IHPSG13_2P_256x32_c2_bm_bist (one). Each port has a BIST port beside its
+functional one, and its BIST enable selects which of the two drives the
+array, the clock included. The block has no BIST controller and no pins for
+one, so the SRAM wrappers tie every BIST enable low and every other BIST
+input (clock, enables, address, data and bit mask) to 0. The functional port
+then always owns the array, the deselected BIST clock stays still, and no
+SRAM input floats. There is nothing for the chip to connect. A memory test of
+these SRAMs would need an RTL change.
+
+Hand-off set
+------------
+
+``make handoff`` writes the set into ``build/handoff/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - content
+   * - GDS
+     - the final layout
+   * - LEF abstract
+     - outline, pins and obstructions, as described above
+   * - Liberty
+     - timing models at the slow, typical and fast corners
+   * - scan netlist and chain file
+     - the final Verilog netlist with the scan chains, and the order of the
+       flops and latches on each chain
+   * - SDC
+     - the func and scan constraints, each with a header line naming the
+       commit they come from
+   * - SPEF
+     - the parasitics of the final layout, one file for each RC corner
+       (nominal, maximum and minimum). Our flow times the slow corner with
+       maximum RC and the fast corner with minimum RC.
+   * - pin-order files
+     - the pins of each edge in order, read from the final database
+   * - hold-buffer report
+     - the cells added for hold and their share of the standard-cell area,
+       by mode and corner
+
+The Liberty views of run ``signoff-make`` model the functional mode only, and
+scan_clk is a plain input in them. Scan timing at the chip level therefore
+needs the scan SDC with the netlist and SPEF.
+
+.. list-table:: Hold cells, every corner (run signoff-make)
+   :header-rows: 1
+
+   * - mode
+     - cells
+     - area
+     - share of the standard-cell area
+   * - func
+     - 832
+     - 13,579 um2
+     - 1.21%
+   * - scan, with the input delay chains
+     - 1,489
+     - 23,496 um2
+     - 2.09%
