@@ -1,6 +1,6 @@
 # Own checks of the final layout, beside sign-off
 
-OWN_CHECK_TARGETS = own-checks own-checks-bad \
+OWN_CHECK_TARGETS = own-checks own-checks-bad own-antenna-strict own-antenna-strict-bad \
                     own-scan-shift own-hold-share own-clock-tree own-utilization \
                     own-scan-shift-bad own-hold-share-bad own-clock-tree-bad own-utilization-bad
 
@@ -60,6 +60,14 @@ own-clock-tree:
 own-utilization:
 	$(call run_check,FLOORPLAN_DB=$(FLOORPLAN_DB) PLACED_DB=$(PLACED_DB) FINAL_DB=$(ECO_DB) OUTLINE_ASPECT=$(OUTLINE_ASPECT) \
 	  $(OPENROAD) scripts/utilization.tcl,utilization)
+
+# Strict antenna deck on the final GDS, about half an hour, so it stays out
+# of own-checks
+FINAL_GDS ?= $(BACKEND_BUILD)/final.gds
+
+own-antenna-strict:
+	$(call run_check,ANTENNA_GDS=$(FINAL_GDS) ANTENNA_BUILD=$(OWN_BUILD)/antenna_strict \
+	  bash scripts/antenna_strict.sh,antenna_strict)
 
 # A check on a bad input must fail, and for the expected reason. The
 # arguments are the command, the log name, a pattern of the expected
@@ -128,6 +136,10 @@ own-clock-tree-bad: | $(BAD_BUILD)
 	$(call expect_failure,CLOCK_DB=$(ECO_DB) CLOCK_SPEF=$(ECO_SPEF) CLOCK_LOG_DIR=$(BAD_BUILD)/clock_means \
 	  CLOCK_MODES=scan CLOCK_MEANS_LIMIT=0.001 \
 	  $(OPENROAD) scripts/clock_tree_report.tcl,clock_means,^FAIL scan/slow/tree_means:,a tree-means limit of 0.001 ns)
+
+own-antenna-strict-bad:
+	$(call expect_failure,ANTENNA_REPORT=tests/cases/antenna_strict_over.lyrdb \
+	  bash scripts/antenna_strict.sh,antenna_strict,^FAIL ratio: 231.40,a written report with one net at 231.4)
 
 own-utilization-bad:
 	$(call expect_failure,FLOORPLAN_DB=$(FLOORPLAN_DB) PLACED_DB=$(PLACED_DB) FINAL_DB=$(ECO_DB) OUTLINE_ASPECT=1.0 \
