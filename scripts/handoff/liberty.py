@@ -231,7 +231,7 @@ def header(corner, views, sram_paths, macros):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser()
     parser.add_argument("--views", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--sdc", required=True)
