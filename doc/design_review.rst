@@ -6,7 +6,7 @@ reviewers who had no part in it and had only those two documents. They worked
 concrete cases through it and reported only faults they could show. A second
 reading of the plan and the requirements later added cases 10 to 13. The
 changes those cases brought were reviewed again in the same way, against the
-requirements and this specification, which added cases 14 to 22. Each row
+requirements and this specification, which added cases 14 to 22. Cases 23 to 25 come from the first full runs. Each row
 gives the case, its severity, how the plan or the specification changed, and
 the run that covers it. No requirement was eased.
 
@@ -207,3 +207,32 @@ the run that covers it. No requirement was eased.
      - Stated as free within the crossing latency. The bench changes it only
        before traffic.
      - not tested while running
+   * - 23
+     - soft_ready reaches the FIFO read side's registers after its scan-mode
+       hold chain and, in run signoff-make, a string of seven rebuffer
+       cells of the first ECO round, so its setup margin at the slow corner
+       was gone (-0.237 ns).
+     - medium
+     - Timing is repaired at global route, where the detours round the
+       SRAMs are seen, so the ECO rounds rebuffer little. The read side is
+       changed in the RTL only if soft_ready keeps under 0.2 ns of margin in
+       a full run (runs/closure-setup.rst).
+     - worst clk_fec paths of run signoff-closure (+0.104 ns to buffer_count[1], under the 0.2 ns wanted; RTL change open)
+   * - 24
+     - Every chain started at the west end of its band while scan_in and
+       scan_out are on the east edge, so a scan_in port buffer drove up to
+       212 fF to its first flop and scan-mode hold missed at the scan_in
+       pins.
+     - medium
+     - Each chain starts at the flop nearest its scan_in pin and ends at the
+       flop nearest its scan_out pin, with each tree taken in a U through
+       its band (scripts/chain_ends.tcl gives the distances).
+     - scan shift simulation (own check) and scan-mode hold at all three
+       corners of run signoff-closure (+0.193, +0.108, +0.051 ns)
+   * - 25
+     - The scan-mode tree means were checked only at the slow corner,
+       against a budget that holds at every corner.
+     - low
+     - The own clock report prints the three trees' means at the slow,
+       typical and fast corners and fails a spread over 0.1 ns.
+     - own clock check of run signoff-closure (0.128 ns slow, a miss; 0.068 typ, 0.050 fast)
