@@ -259,3 +259,23 @@ um2 (for synthesis with the ABC buffers that the floorplan removes).
      - 0 (router)
      -
      - trial-grt-repair.rst
+   * - trial scan round on the extraction (trial-grt-repair's func-round database)
+     - 04ef67c ECO
+     - scan round, extraction, own clock check
+     -
+     -
+     - +0.04 (scan, fast, own STA)
+     -
+     -
+     -
+     - closure-tree-means.rst (attempts 2 and 3, tree means 0.152 ns slow)
+   * - signoff-closure (one uninterrupted make signoff)
+     - 04ef67c
+     - full sign-off, SIGNOFF FAIL, 28 checks pass (electrical, record fail)
+     - +0.073
+     - 0
+     - +0.051 (both modes, fast)
+     - 0
+     - 0
+     - 1,518,979
+     - backend-closure.rst, closure-*.rst
