@@ -3,7 +3,7 @@ SHELL := /bin/bash
 CONFIG := signoff/icecap_crx.toml
 PYTHON ?= python3
 
-.PHONY: all ci bench mutants coverage cases four-state early signoff power-sources handoff clean
+.PHONY: all ci bench mutants coverage cases four-state fifo-equiv early signoff power-sources handoff clean
 
 all: bench
 
@@ -23,6 +23,11 @@ coverage:
 
 four-state:
 	bash scripts/four_state_check.sh
+
+# the FIFO read side against its form before the soft_ready change, and on a bad copy
+fifo-equiv:
+	bash scripts/fifo_read_equiv.sh
+	! bash scripts/fifo_read_equiv.sh bad
 
 -include flow/flow.mk
 -include flow/backend.mk

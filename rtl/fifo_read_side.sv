@@ -3,6 +3,13 @@
 // three-word prefetch buffer. A fetch is started only when a slot is free for it
 // without counting on a transfer in the same cycle, which keeps soft_ready out of the
 // SRAM enable path and still streams one word per cycle.
+//
+// soft_ready arrives late in the clk_fec cycle (the port budget and, in scan mode,
+// the hold delay at the pin take most of it). Each register's next value is
+// therefore computed twice, once for a transfer (soft_ready high) and once for a
+// stall (soft_ready low), and soft_ready only selects between the two in front of
+// the register. The behaviour is the same, cycle for cycle, as computing the
+// transfer first.
 
 module fifo_read_side
   import icecap_crx_pkg::*;
@@ -46,6 +53,23 @@ module fifo_read_side
   logic                     pop;
   logic                     bypass;
   logic                     push;
+  // next values with soft_ready high (_ready) and low (_stall)
+  logic                     buffer_filled;
+  logic                     free_stall;
+  logic                     pop_ready;
+  logic                     pop_stall;
+  logic                     push_ready;
+  logic                     push_stall;
+  logic [1:0]               count_ready;
+  logic [1:0]               count_stall;
+  logic [1:0]               head_next;
+  logic [1:0]               head_ready;
+  logic [1:0]               head_stall;
+  logic                     valid_ready;
+  logic                     valid_stall;
+  logic                     load_ready;
+  logic                     load_stall;
+  logic [31:0]              data_next;
 
   clear_handshake u_link (
     .clk           (clk_fec),
@@ -88,11 +112,29 @@ module fifo_read_side
     ram_data <= ram_read_data;
   end
 
-  // output register and prefetch buffer
+  // output register and prefetch buffer: the transfer as the assertion sees it
   assign output_free = !soft_valid || soft_ready;
   assign pop = output_free && (buffer_count != 2'd0);
   assign bypass = output_free && (buffer_count == 2'd0) && ram_valid;
   assign push = ram_valid && !bypass;
+
+  // the same, computed for both values of soft_ready
+  assign buffer_filled = (buffer_count != 2'd0);
+  assign free_stall = !soft_valid;
+  assign pop_ready = buffer_filled;
+  assign pop_stall = free_stall && buffer_filled;
+  assign push_ready = ram_valid && buffer_filled;
+  assign push_stall = ram_valid && !(free_stall && !buffer_filled);
+  assign count_ready = buffer_count + {1'b0, push_ready} - {1'b0, pop_ready};
+  assign count_stall = buffer_count + {1'b0, push_stall} - {1'b0, pop_stall};
+  assign head_next = (buffer_head == 2'(BUFFER_DEPTH - 1)) ? 2'd0 : buffer_head + 2'd1;
+  assign head_ready = pop_ready ? head_next : buffer_head;
+  assign head_stall = pop_stall ? head_next : buffer_head;
+  assign valid_ready = buffer_filled || ram_valid;
+  assign valid_stall = free_stall ? (buffer_filled || ram_valid) : soft_valid;
+  assign load_ready = buffer_filled || ram_valid;
+  assign load_stall = free_stall && (buffer_filled || ram_valid);
+  assign data_next = buffer_filled ? buffer_data[buffer_head] : ram_data;
 
   always_comb begin
     if ({1'b0, buffer_head} + {1'b0, buffer_count} >= 3'(BUFFER_DEPTH)) begin
@@ -126,23 +168,17 @@ module fifo_read_side
       read_gray <= read_pointer ^ (read_pointer >> 1);
       fetch_pending <= fetch;
       ram_valid <= fetch_pending;
-      if (output_free) begin
-        soft_valid <= pop || bypass;
-      end
-      if (pop) begin
-        buffer_head <= (buffer_head == 2'(BUFFER_DEPTH - 1)) ? 2'd0 : buffer_head + 2'd1;
-      end
-      buffer_count <= buffer_count + {1'b0, push} - {1'b0, pop};
+      soft_valid <= soft_ready ? valid_ready : valid_stall;
+      buffer_head <= soft_ready ? head_ready : head_stall;
+      buffer_count <= soft_ready ? count_ready : count_stall;
     end
   end
 
   always_ff @(posedge clk_fec or negedge rst_fec_n_sync) begin
     if (!rst_fec_n_sync) begin
       soft_data <= 32'd0;
-    end else if (pop) begin
-      soft_data <= buffer_data[buffer_head];
-    end else if (bypass) begin
-      soft_data <= ram_data;
+    end else if (soft_ready ? load_ready : load_stall) begin
+      soft_data <= data_next;
     end
   end
 
