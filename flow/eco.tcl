@@ -152,20 +152,31 @@ proc split_clock_nets {roots} {
 # bank A_DOUT pins loads up to 70.8 fF (limit 64). An input pin over its
 # slew limit gets a buffer beside it, which alone drives it; an output pin
 # over its load limit drives one buffer beside it, which takes its loads.
-# Returns the number of buffers added.
-proc macro_pin_buffers {master} {
+# A pin counts as over its limit once it stands within margin percent of
+# it: in run signoff-closure a bank A_DOUT pin that this round's view left
+# under 64 fF read 64.47 fF at sign-off, after later rounds had rerouted
+# its loads. Returns the number of buffers added.
+proc macro_pin_buffers {master margin} {
   set block [ord::get_db_block]
   sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators
+  report_check_types -max_slew -max_capacitance -max_count 10000000 -digits 6
   set text [sta::redirect_string_end]
   set pins {}
+  set read 0
   foreach line [split $text "\n"] {
-    if {[regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> inst_name pin_name]} {
+    if {[regexp {^(\S+)/(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+\s+\((VIOLATED|MET)\)} $line -> inst_name pin_name limit actual]} {
+      incr read
+      if {$limit <= 0 || $actual <= $limit * (1.0 - $margin / 100.0)} {
+        continue
+      }
       set inst [$block findInst $inst_name]
       if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
         dict set pins $inst_name/$pin_name [list $inst $pin_name]
       }
     }
+  }
+  if {$read == 0} {
+    error "macro_pin_buffers: no slew or load check read from report_check_types"
   }
   set added 0
   dict for {name entry} $pins {
@@ -177,6 +188,9 @@ proc macro_pin_buffers {master} {
     }
     set box [$iterm getBBox]
     set safe [regsub -all {[^A-Za-z0-9_]} $name _]
+    if {[$block findInst macro_pin_buffer_$safe] ne "NULL"} {
+      continue
+    }
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] macro_pin_buffer_$safe]
     set inner [odb::dbNet_create $block macro_pin_buffer_${safe}_net]
     if {[$iterm isInputSignal]} {
@@ -201,7 +215,7 @@ proc macro_pin_buffers {master} {
     $buffer setPlacementStatus PLACED
     incr added
   }
-  puts "ECO: $added buffers at SRAM pins over their slew or load limit"
+  puts "ECO: $added buffers at SRAM pins over their slew or load limit or within $margin% of it"
   return $added
 }
 
@@ -292,10 +306,24 @@ if {[violations] || [scan_imbalance $roots] || $marked_by_router} {
   # extraction with only the changed nets estimated: on placement estimates
   # alone, the scan round of run trial-grt-repair balanced the trees to
   # 0.058 ns, and their extraction read 0.104 ns at the slow corner.
+  # A pad that the round adds is timed on its placement estimate, which read
+  # about 0.02 ns faster than its route: in the scan round of run
+  # trial-grt-repair at 04ef67c, pclk's four new pads left it 0.09 ns early
+  # in the round's view against the extraction of the result. Each pad added
+  # in this round therefore counts SCAN_PAD_ROUTE_BIAS later than its
+  # estimate when the means are compared, and each one taken out that much
+  # earlier.
   if {$mode eq "scan"} {
     eco_parasitics $::env(ECO_SPEF)
+    set moved [dict create]
     for {set step 0} {$step < 40} {incr step} {
-      set means [tree_means $roots]
+      set means [lsort -real -index 1 [lmap entry [tree_means $roots] {
+        lassign $entry mux mean
+        set count [expr {[dict exists $moved $mux] ? [dict get $moved $mux] : 0}]
+        list $mux [expr {$mean + $count * $::env(SCAN_PAD_ROUTE_BIAS)}]
+      }]]
+      puts [format "ECO scan: step %d, means with the route bias %s" $step \
+        [join [lmap entry $means {format "%s %.3f" [[lindex $entry 0] getName] [lindex $entry 1]}] ", "]]
       lassign [lindex $means 0] early early_mean
       lassign [lindex $means 1] middle middle_mean
       lassign [lindex $means end] late late_mean
@@ -304,8 +332,10 @@ if {[violations] || [scan_imbalance $roots] || $marked_by_router} {
       }
       if {[llength [scan_pads $late]] > 0 && $late_mean - $middle_mean > $::env(SCAN_TREE_TOLERANCE)} {
         remove_scan_pad $late
+        dict incr moved $late -1
       } else {
         add_scan_pad $early
+        dict incr moved $early
       }
       eco_parasitics $::env(ECO_SPEF)
     }
@@ -436,7 +466,7 @@ if {[violations] || [scan_imbalance $roots] || $marked_by_router} {
     }
     puts "ECO: electrical repair after hold repair not done: $message"
   }
-  macro_pin_buffers sg13g2_buf_4
+  macro_pin_buffers sg13g2_buf_4 $::env(ELECTRICAL_MARGIN)
   clock_pin_buffers sg13g2_buf_4 $::env(CLOCK_PIN_SLEW)
   if {$mode eq "scan"} {
     unset_path_exceptions -hold -from [all_inputs]
