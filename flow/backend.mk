@@ -48,6 +48,8 @@ export ELECTRICAL_MARGIN = 20
 
 # ECO
 export SCAN_TREE_TOLERANCE = 0.06
+# route delay of a new scan pad over its placement estimate, slow corner (ns)
+export SCAN_PAD_ROUTE_BIAS = 0.02
 export PORT_DELAY_ECO_MARGIN = 0.1
 # Hold margin of the scan round's input chains. The round times the scan
 # clock's nets that its tree balancing changed without their routed wire:
@@ -118,7 +120,7 @@ flow-route: $(BACKEND_BUILD)/6_route.odb
 # ECO, one session a round: func, scan, and func again, since each round
 # sees only its own mode's constraints and the scan round's repairs can cost
 # functional setup
-ECO_SETTINGS = ALLOW_CONGESTION ANTENNA_ITERATIONS ELECTRICAL_MARGIN PORT_DELAY_ECO_MARGIN PORT_HOLD_ECO_MARGIN PORT_SETUP_RESERVE SCAN_TREE_TOLERANCE HOLD_MARGIN ECO_SETUP_MARGIN CLOCK_PIN_SLEW ROUTE_THREADS FILL_CELLS CTS_BUF_DISTANCE
+ECO_SETTINGS = ALLOW_CONGESTION ANTENNA_ITERATIONS ELECTRICAL_MARGIN PORT_DELAY_ECO_MARGIN PORT_HOLD_ECO_MARGIN PORT_SETUP_RESERVE SCAN_TREE_TOLERANCE SCAN_PAD_ROUTE_BIAS HOLD_MARGIN ECO_SETUP_MARGIN CLOCK_PIN_SLEW ROUTE_THREADS FILL_CELLS CTS_BUF_DISTANCE
 $(eval $(call inputs_hash,eco,$(BACKEND_BUILD)/route.inputs $(STAGE_LIBS) flow/clock_tree.tcl \
   flow/sram_blockages.tcl flow/port_delay.tcl flow/parasitics.tcl flow/extract.tcl flow/eco.tcl $(FUNC_SDC) $(SCAN_SDC),$(ECO_SETTINGS)))
 
