@@ -120,9 +120,11 @@ foreach clock [dict get $modes $mode] {
   }
   set latest ""
   set earliest ""
+  set late_sum 0.0
   foreach pin [dict get $sinks $clock] {
     set late [get_property $pin arrival_max_rise]
     set early [get_property $pin arrival_min_rise]
+    set late_sum [expr {$late_sum + $late}]
     if {$latest eq "" || $late > $latest} {
       set latest $late
       set latest_pin [get_full_name $pin]
@@ -137,8 +139,8 @@ foreach clock [dict get $modes $mode] {
   set skew_limit [dict get $skew_limits $clock]
   puts "$clock $corner: latest $latest_pin, earliest $earliest_pin"
   set label [expr {$latest <= $insertion_limit ? "PASS" : "FAIL"}]
-  puts [format "%s %s/%s/%s/insertion: %.3f ns over %d sinks (at most %.1f ns)" \
-    $label $mode $clock $corner $latest $count $insertion_limit]
+  puts [format "%s %s/%s/%s/insertion: %.3f ns over %d sinks, mean %.3f ns (at most %.1f ns)" \
+    $label $mode $clock $corner $latest $count [expr {$late_sum / $count}] $insertion_limit]
   set label [expr {$skew <= $skew_limit ? "PASS" : "FAIL"}]
   puts [format "%s %s/%s/%s/skew: %.3f ns, %.3f to %.3f ns (at most %.1f ns)" \
     $label $mode $clock $corner $skew $earliest $latest $skew_limit]
