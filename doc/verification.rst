@@ -366,6 +366,19 @@ Changes after freeze:
      - sign-off lock, design, bench, coverage and mutants: all pass, with
        the same figures as before (98.3% lines, 98.2% branches; mutants 28
        of 30 and 16 of 20)
+   * - 4390205
+     - ``fifo_read_side``: every register of the read side gets its next
+       value computed twice, for soft_ready high and low, and soft_ready only
+       selects between them in front of the register, with the same
+       behaviour cycle for cycle
+     - run ``signoff-closure``, sign-off's func/slow report: the path from
+       soft_ready to ``buffer_count[1]`` had +0.104 ns of setup slack, under
+       the 0.2 ns the closure plan asks for
+     - ``scripts/fifo_read_equiv.sh`` (Yosys equiv_simple and equiv_induct
+       against the module at 870d071): 286 of 286 cells proven, and its bad
+       copy fails with 32 unproven; sign-off design, bench, coverage and
+       mutants: all pass (bench 18 of 18; 98.3% lines, 1,300 of 1,322;
+       98.0% branches, 551 of 562; mutants 28 of 30 and 16 of 20)
 
 Layout checks
 -------------
