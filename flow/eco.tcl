@@ -159,7 +159,7 @@ proc split_clock_nets {roots} {
 proc macro_pin_buffers {master margin} {
   set block [ord::get_db_block]
   sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -max_count 10000000 -digits 6
+  report_check_types -max_slew -max_capacitance -max_count 10000000 -digits 6 -no_line_splits
   set text [sta::redirect_string_end]
   set pins {}
   set read 0
@@ -216,6 +216,97 @@ proc macro_pin_buffers {master margin} {
     incr added
   }
   puts "ECO: $added buffers at SRAM pins over their slew or load limit or within $margin% of it"
+  return $added
+}
+
+# A buffer after the driver of each signal net whose extraction shows a
+# load pin over its slew limit or the driver over its load limit. In run
+# signoff-rc (8171e45) the last func round's electrical repair stopped with
+# RSZ-0074, and sign-off read six pins over the slew limit at the slow
+# corner, worst place20139/A at 3.244 ns (limit 2.507): an sg13g2_o21ai_1
+# drives net _089135_ over about 440 um to three loads. The buffer stands
+# at the driver and takes every load, so the driver sees a short wire.
+# SRAM pins are left to macro_pin_buffers, clock nets to the tree and the
+# clock-pin buffers, and nets that reach a port to the port buffers.
+# Returns the number of buffers added.
+proc net_drive_buffers {master} {
+  set block [ord::get_db_block]
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -max_count 10000000 -digits 6 -no_line_splits
+  set text [sta::redirect_string_end]
+  set nets [dict create]
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin] != 1} {
+      # a port: its own buffer stands behind it
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      error "net_drive_buffers: pin $pin_name has no database pin"
+    }
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    dict set nets [$net getName] $net
+  }
+  set added 0
+  dict for {name net} $nets {
+    if {[llength [$net getBTerms]] > 0} {
+      puts "ECO: net $name over its slew or load limit reaches a port, left to the port buffer"
+      continue
+    }
+    set driver ""
+    set loads {}
+    set clock 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend loads $iterm
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+          set clock 1
+        }
+      }
+    }
+    if {$driver eq "" || [llength $loads] == 0 || $clock} {
+      puts "ECO: net $name over its slew or load limit left alone (clock pin or no cell driver)"
+      continue
+    }
+    set driver_inst [$driver getInst]
+    if {[[$driver_inst getMaster] isBlock]} {
+      continue
+    }
+    set safe [regsub -all {[^A-Za-z0-9_]} $name _]
+    if {[$block findInst drive_buffer_$safe] ne "NULL"} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] drive_buffer_$safe]
+    set inner [odb::dbNet_create $block drive_buffer_${safe}_net]
+    foreach load $loads {
+      set inst [$load getInst]
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $load disconnect
+      $load connect $inner
+      $inst setDoNotTouch $held
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+    set location [$driver_inst getLocation]
+    $buffer setLocation [lindex $location 0] [lindex $location 1]
+    $buffer setPlacementStatus PLACED
+    puts "ECO: net $name over its slew or load limit, buffer drive_buffer_$safe after [$driver_inst getName] takes its [llength $loads] loads"
+    incr added
+  }
+  puts "ECO: $added buffers after drivers of nets over their slew or load limit"
   return $added
 }
 
@@ -467,6 +558,7 @@ if {[violations] || [scan_imbalance $roots] || $marked_by_router} {
     puts "ECO: electrical repair after hold repair not done: $message"
   }
   macro_pin_buffers sg13g2_buf_4 $::env(ELECTRICAL_MARGIN)
+  net_drive_buffers sg13g2_buf_4
   clock_pin_buffers sg13g2_buf_4 $::env(CLOCK_PIN_SLEW)
   if {$mode eq "scan"} {
     unset_path_exceptions -hold -from [all_inputs]
