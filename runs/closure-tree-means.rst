@@ -60,6 +60,12 @@ Attempts
      - 0.128
      - 0.068
      - 0.050
+   * - 4. as 2, each pad added in the round counted 0.02 ns later than its
+       estimate (e6dea08)
+     - signoff-rc (8171e45), final
+     - 0.064
+     - 0.060
+     - 0.052
 
 Attempt 1 balanced the three means to 0.058 ns in the round's own view, in
 which every net carries a placement estimate; the extraction of the result
@@ -75,18 +81,39 @@ ends at the multiplexer pin: with those nets renamed and estimated, the
 round made exactly the same pad changes and the same figures, so it was
 not kept.
 
-Cause and what is left
-----------------------
+Cause and the fix
+-----------------
 
 A pad is a coarse step (0.13 ns at the slow corner on estimates), and the
 round must choose the pads before it routes them. Each new pad's net is
 timed on a placement estimate that reads about 0.02 ns faster than its
 route, so the more pads a round adds, the further the routed spread drifts
-from the round's own. The fast and typical corners stay within the budget
-in attempt 1; the slow corner misses by 0.004 ns. Closing it needs a
-correction measured on the routed extraction: a last, scan-only step after
-the final round that resizes the pads of the early or late tree in place
-(a sizing change keeps the routes) and checks the means again on the new
-extraction. That step has not been written. The best figure is attempt 1's
-0.104 ns at the slow corner. The flow at 04ef67c carries attempt 2, which
-signoff-closure ran (its round's own view read 0.016 ns).
+from the round's own. Attempt 4 (e6dea08) keeps attempt 2's view and adds
+``SCAN_PAD_ROUTE_BIAS`` (0.02 ns) to a tree's mean for each pad the round
+has added to it (and takes it off for each pad removed) before comparing
+the means. The scan round of run ``signoff-rc`` started from a spread of
+0.449 ns (pclk early, after the first func round had taken one of its pads
+out), added six pads in turn to pclk and clk_fec, and stopped at 0.051 ns
+with the bias and 0.079 ns without it:
+
+.. code-block:: text
+
+   ECO scan: step 0, means with the route bias u_pclk_mux.u_mux 1.866, u_clk_fec_mux.u_mux 2.050, u_clk_smp_mux.u_mux 2.315
+   ECO scan: step 6, means with the route bias u_clk_fec_mux.u_mux 2.276, u_clk_smp_mux.u_mux 2.315, u_pclk_mux.u_mux 2.327
+   ECO scan: tree means u_clk_fec_mux.u_mux 2.236, u_pclk_mux.u_mux 2.247, u_clk_smp_mux.u_mux 2.315, spread 0.079 ns
+
+The own clock check on the final database of that run, with its
+finishing-stage SPEF, read:
+
+.. code-block:: text
+
+   PASS scan/slow/tree_means: spread 0.064 ns, u_clk_fec_mux.u_mux 2.143 ns over 222 sinks, u_clk_smp_mux.u_mux 2.144 ns over 5846 sinks, u_pclk_mux.u_mux 2.208 ns over 165 sinks (at most 0.100 ns)
+   PASS scan/typ/tree_means: spread 0.060 ns, u_clk_fec_mux.u_mux 1.391 ns over 222 sinks, u_clk_smp_mux.u_mux 1.428 ns over 5846 sinks, u_pclk_mux.u_mux 1.451 ns over 165 sinks (at most 0.100 ns)
+   PASS scan/fast/tree_means: spread 0.052 ns, u_clk_fec_mux.u_mux 0.985 ns over 222 sinks, u_clk_smp_mux.u_mux 1.023 ns over 5846 sinks, u_pclk_mux.u_mux 1.037 ns over 165 sinks (at most 0.100 ns)
+
+All three corners are within the 0.1 ns budget, and the own check's pending
+row is removed. The own check's means stand 0.04 to 0.17 ns below the
+round's, since it times without the SDC's derates and on the final
+extraction after the last func round; only the differences between the
+trees are compared. The bias is an average over pads, and the margin left
+at the slow corner is 0.036 ns.
