@@ -94,13 +94,44 @@ every corner. Sign-off's worst func/slow endpoints:
      - +0.073 ns
      - 0
      - +0.104 ns (to buffer_count[1])
+   * - signoff-rc (8171e45, after the read side change)
+     - +0.066 ns
+     - 0
+     - +0.518 ns (to soft_data[8])
+
+The read side change (4390205)
+------------------------------
+
+soft_ready kept +0.104 ns in signoff-closure, under the 0.2 ns that we set
+for it. Commit 4390205 changes the read side so that each of its registers
+(soft_valid, buffer_head, buffer_count, and soft_data's load enable) gets
+its next value computed twice, for soft_ready high and for soft_ready low,
+and soft_ready only selects between the two in front of the register. The
+module is equal to the one before, cycle for cycle:
+``scripts/fifo_read_equiv.sh`` proves it with Yosys (equiv_simple and
+equiv_induct, 286 of 286 cells), and fails on a copy with a changed stall
+enable. The bench, coverage and mutants pass as before
+(doc/verification.rst, RTL freeze).
+
+In run ``signoff-rc`` the worst soft_ready path has +0.518 ns at the slow
+corner, to ``soft_data[8]``. Ahead of the port buffer it has six delay
+cells and one hold buffer (2.74 ns, for scan-mode hold). After the port
+buffer it passes three nor2 gates, three buffers (sg13g2_buf_8 and two
+sg13g2_buf_16, as the load enable fans out to the 32 data flops) and the
+a221oi/a21o pair in front of the flop: eight cells, with no string of
+sg13g2_buf_1. The worst func
+endpoints at the slow corner are now inside the estimator and the
+derotator:
+
+.. code-block:: text
+
+   slack max setup 0.065560 u_vv_estimator.product_q[2]$_DFFE_PN0P_/D  from u_vv_estimator.multiplier_q[12]$_DFFE_PN0P_/Q
+   slack max setup 0.143720 u_vv_estimator.product_q[6]$_DFFE_PN0P_/D  from u_vv_estimator.multiplier_q[12]$_DFFE_PN0P_/Q
+   slack max setup 0.158538 u_derotator.u_reader.current_length_q[2]$_DFFE_PN0P_/D  from u_vv_estimator.u_queue.read_pointer_q[0]$_DFFE_PN0P_/Q
+   slack max setup 0.183840 u_bank_writer.bank_write_data_q[75]$_DFF_PN0_/D  from u_bank_writer.address_q[4]$_DFFE_PN0P_/Q
 
 What is still open
 ------------------
 
-soft_ready keeps +0.104 ns, under the 0.2 ns that we set for it, so the
-read side has to change so that soft_ready reaches one or two levels of
-logic before a register (an output skid register, whose enable alone sees
-soft_ready). That is an RTL change after freeze, with this report as its
-reason, and the bench must stay bit-exact. It has not been made yet: it
-needs the bench, coverage and mutants again and a new full run.
+Nothing of this class: soft_ready's margin is over 0.2 ns, and func setup
+is met at every corner.
