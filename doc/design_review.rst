@@ -217,7 +217,10 @@ the run that covers it. No requirement was eased.
        SRAMs are seen, so the ECO rounds rebuffer little. The read side is
        changed in the RTL only if soft_ready keeps under 0.2 ns of margin in
        a full run (runs/closure-setup.rst).
-     - worst clk_fec paths of run signoff-closure (+0.104 ns to buffer_count[1], under the 0.2 ns wanted; RTL change open)
+     - worst clk_fec paths of run signoff-closure (+0.104 ns to buffer_count[1], under the 0.2 ns wanted), then of run
+       signoff-release after the read side change of 4390205, in which
+       soft_ready only selects between precomputed next values in front of
+       each register (+0.518 ns to soft_data[8]; runs/closure-setup.rst)
    * - 24
      - Every chain started at the west end of its band while scan_in and
        scan_out are on the east edge, so a scan_in port buffer drove up to
@@ -228,11 +231,15 @@ the run that covers it. No requirement was eased.
        flop nearest its scan_out pin, with each tree taken in a U through
        its band (scripts/chain_ends.tcl gives the distances).
      - scan shift simulation (own check) and scan-mode hold at all three
-       corners of run signoff-closure (+0.193, +0.108, +0.051 ns)
+       corners of run signoff-closure (+0.193, +0.108, +0.051 ns) and of
+       run signoff-release (+0.167, +0.094, +0.051 ns)
    * - 25
      - The scan-mode tree means were checked only at the slow corner,
        against a budget that holds at every corner.
      - low
      - The own clock report prints the three trees' means at the slow,
        typical and fast corners and fails a spread over 0.1 ns.
-     - own clock check of run signoff-closure (0.128 ns slow, a miss; 0.068 typ, 0.050 fast)
+     - own clock check of run signoff-closure (0.128 ns slow, a miss;
+       0.068 typ, 0.050 fast), then of run signoff-release with the scan
+       pads' route bias of e6dea08 (0.063 ns slow, 0.060 typ, 0.052 fast;
+       runs/closure-tree-means.rst)

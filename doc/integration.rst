@@ -6,12 +6,10 @@ SG13G2. It holds about 64,000 logic cells and seven SRAMs, runs on three
 asynchronous functional clocks and one scan clock, and has two modes, func
 and scan.
 
-The figures below come from run ``signoff-make`` (commit 6c79be1), and every
-table names the run that made its figures. That layout is not signed off.
-Its open items (func setup at the slow corner, scan-mode hold at the scan_in
-pins, one load and one clock slew over their limits) are listed under Status
-in the project overview, and the two that touch the ports are repeated under
-Port timing below. A later run will replace these figures.
+The figures below come from run ``signoff-release`` (commit e36300f), the
+run that signed off release 1.0 with SIGNOFF PASS, and every table names
+the run that made its figures. The hand-off set of that run is described at
+the end.
 
 Outline
 -------
@@ -21,7 +19,7 @@ The standard-cell rows start a whole number of sites and rows inside the
 outline, so the core is inset by 3.84 um on the west and east and by 3.78 um
 on the south and north.
 
-.. list-table:: Outline (run signoff-make)
+.. list-table:: Outline (run signoff-release)
    :header-rows: 1
    :widths: 40 60
 
@@ -32,7 +30,7 @@ on the south and north.
    * - core
      - 2,011.68 x 1,254.96 um, from (3.84, 3.78) um
    * - standard cells, final
-     - 1,123,812 um2, 60.1% of the core with the SRAMs
+     - 1,128,820 um2, 60.3% of the core with the SRAMs
    * - SRAMs
      - six bank SRAMs in three columns under the north edge, the FIFO SRAM in
        the south-east, 30 um off the core's east edge
@@ -40,15 +38,17 @@ on the south and north.
 The six bank SRAMs and the FIFO SRAM each have a 10 um hard placement halo
 inside the block. The chip sees none of this, since the abstract blocks every
 layer from Metal1 to TopMetal1 over the die. Its obstruction starts 3.84 um
-east of the west edge (run ``signoff-make``), and the strip west of that holds
+east of the west edge (run ``signoff-release``), and the strip west of that holds
 no shapes of ours, but it is not meant as a routing channel. TopMetal2 over
 the block belongs to the chip.
 
 The block asks for no halo of its own around the outline. Inside it, only the
 pins and the wires that reach them come within about 2.8 um of the edge, the
 supply straps stop 3.15 um short of the south and north edges, and the
-Metal1 rails stop at the core (run ``signoff-make``, measured on the final
-layout). We have not run DRC with anything abutted, so the chip's halo and
+Metal1 rails stop at the core (measured on the final layout of run
+``signoff-make``, whose floorplan, pins and grid are those of the release;
+not measured again on the release layout). We have not run DRC with
+anything abutted, so the chip's halo and
 its spacing to the south-edge neighbours are the chip team's to check.
 
 Pins
@@ -59,7 +59,7 @@ rectangle that touches the die edge, on Metal2 on the south and north edges
 and on Metal3 on the east edge. The pin-order files of the hand-off set give
 every pin in order along its edge and are the authority.
 
-.. list-table:: Pin edges (run signoff-make)
+.. list-table:: Pin edges (run signoff-release)
    :header-rows: 1
    :widths: 10 9 41 20 20
 
@@ -107,7 +107,7 @@ rails reach TopMetal1 through their own via stacks, and Metal5 straps stand
 only over the SRAMs (:doc:`specification`, Power). Nothing of ours lies above
 TopMetal1.
 
-.. list-table:: Supply pins (run signoff-make)
+.. list-table:: Supply pins (run signoff-release)
    :header-rows: 1
    :widths: 12 88
 
@@ -125,7 +125,7 @@ The chip's TopMetal2 is assumed to cross our straps with a VDD and a VSS strap
 at least every 150 um and to feed each rail at every crossing. Our static
 IR-drop figures use ideal feeds at exactly those crossings and nowhere else,
 at y = 75, 225, ..., 1,125 um on every strap (216 points for VDD and 218 for
-VSS in run ``signoff-make``). A coarser TopMetal2 pitch, or crossings that
+VSS in run ``signoff-release``). A coarser TopMetal2 pitch, or crossings that
 feed only one rail, makes our drop larger, and the figures below then no
 longer hold.
 
@@ -134,7 +134,7 @@ whole chip. The drops of the chip grid, the TopMetal2 crossings and the block
 add up, so the block's own share is stated here together with what it leaves
 for everything above TopMetal1.
 
-.. list-table:: Static IR drop per rail, typical corner, 1.2 V, workload power (run signoff-make)
+.. list-table:: Static IR drop per rail, typical corner, 1.2 V, workload power (run signoff-release)
    :header-rows: 1
 
    * - rail
@@ -142,16 +142,16 @@ for everything above TopMetal1.
      - share of the 2% limit
      - left for the chip
    * - VDD
-     - 1.66 mV (0.138%)
-     - 6.9%
-     - 22.3 mV (1.862%)
+     - 1.21 mV (0.101%)
+     - 5.0%
+     - 22.8 mV (1.899%)
    * - VSS
-     - 1.34 mV (0.112%)
-     - 5.6%
-     - 22.7 mV (1.888%)
+     - 1.49 mV (0.124%)
+     - 6.2%
+     - 22.5 mV (1.876%)
 
-The block draws 108.0 mW in the bench's workload at the typical corner (run
-``signoff-make``), about 90 mA from 1.2 V. The drop was computed at the
+The block draws 108.35 mW in the bench's workload at the typical corner (run
+``signoff-release``), about 90 mA from 1.2 V. The drop was computed at the
 typical corner only. Dynamic drop was not measured, and neither was the
 static drop at the slow and fast corners.
 
@@ -167,11 +167,11 @@ the clock pins included.
 The insertion delay of a clock is the arrival of its rising edge at the
 register, latch and SRAM clock pins, with the edge at our pin as time zero
 and without derates. The earliest and latest arrivals come from the own
-clock check, and the means were computed with OpenROAD on the final database
-of run ``signoff-make`` in the same way, each mode and corner in a session of
-its own with the SPEF of the finishing stage.
+clock check (``make own-clock-tree``) of run ``signoff-release``, which
+times the final database with the SPEF of the finishing stage, each mode
+and corner in a session of its own.
 
-.. list-table:: Func-mode insertion delay in ns, earliest to latest, mean in parentheses (run signoff-make)
+.. list-table:: Func-mode insertion delay in ns, earliest to latest, mean in parentheses (run signoff-release)
    :header-rows: 1
 
    * - clock pin
@@ -181,51 +181,55 @@ its own with the SPEF of the finishing stage.
      - fast
    * - clk_smp
      - 5,846
-     - 1.741 to 2.070 (1.933)
-     - 1.130 to 1.344 (1.256)
-     - 0.788 to 0.955 (0.878)
+     - 1.802 to 2.115 (1.977)
+     - 1.173 to 1.375 (1.289)
+     - 0.819 to 0.961 (0.902)
    * - clk_fec
      - 222
-     - 0.774 to 0.819 (0.799)
-     - 0.492 to 0.530 (0.512)
-     - 0.333 to 0.367 (0.349)
+     - 0.864 to 0.894 (0.884)
+     - 0.550 to 0.576 (0.567)
+     - 0.374 to 0.397 (0.389)
    * - pclk
      - 165
-     - 0.802 to 0.832 (0.825)
-     - 0.513 to 0.539 (0.531)
-     - 0.347 to 0.371 (0.363)
+     - 0.805 to 0.836 (0.823)
+     - 0.514 to 0.543 (0.532)
+     - 0.348 to 0.375 (0.366)
 
-In scan mode scan_clk reaches all 6,233 sinks (run ``signoff-make``) through
+In scan mode scan_clk reaches all 6,233 sinks (run ``signoff-release``) through
 the clock multiplexers. The three functional trees then form one scan tree,
 so their means must stay close to keep shift and capture paths between them
 within hold.
 
-.. list-table:: Scan-mode insertion delay from scan_clk in ns, mean with earliest to latest (run signoff-make)
+.. list-table:: Scan-mode insertion delay from scan_clk in ns (run signoff-release)
    :header-rows: 1
 
    * - tree
      - slow
      - typical
      - fast
-   * - clk_smp's
-     - 2.233 (2.040 to 2.369)
-     - 1.478 (1.352 to 1.567)
-     - 1.056 (0.967 to 1.133)
-   * - clk_fec's
-     - 2.336 (2.311 to 2.356)
-     - 1.517 (1.498 to 1.535)
-     - 1.073 (1.057 to 1.091)
-   * - pclk's
-     - 2.262 (2.240 to 2.270)
-     - 1.487 (1.468 to 1.495)
-     - 1.061 (1.045 to 1.070)
+   * - all 6,233 sinks, earliest to latest (mean)
+     - 1.970 to 2.283 (2.146)
+     - 1.312 to 1.514 (1.427)
+     - 0.941 to 1.083 (1.022)
+   * - clk_smp's tree, mean
+     - 2.144
+     - 1.428
+     - 1.023
+   * - clk_fec's tree, mean
+     - 2.143
+     - 1.391
+     - 0.985
+   * - pclk's tree, mean
+     - 2.206
+     - 1.451
+     - 1.037
    * - spread of the means
-     - 0.103
-     - 0.039
-     - 0.017
+     - 0.063
+     - 0.060
+     - 0.052
 
-The spread at the slow corner is just over the specification's budget of
-0.1 ns (:doc:`specification`, Clocking).
+The spread is within the specification's budget of 0.1 ns at every corner
+(:doc:`specification`, Clocking).
 
 The port budgets below already contain these insertion delays, because they
 are referred to the clock at our pin. The chip's clock tree should therefore
@@ -302,24 +306,11 @@ Liberty views.
      - the test controller changes inputs between 0 and 20 ns after the
        edge and captures outputs with at most 20 ns of its own
 
-The layout of run ``signoff-make`` misses two of these budgets from the
-inside. Both are met in run ``trial-grt-repair``, a trial of the current flow
-that did not run the whole sign-off.
-
-.. list-table:: Port misses of the present layout (run signoff-make)
-   :header-rows: 1
-   :widths: 30 25 45
-
-   * - path
-     - slack
-     - meaning for the neighbour
-   * - soft_ready to the FIFO read side, func, slow corner
-     - -0.237 ns setup
-     - soft_ready must settle by 3.363 ns after clk_fec at the slow corner
-       for this layout
-   * - scan_in to the first flop of its chain, scan
-     - -0.235 ns hold (typical), -0.229 (slow), -0.209 (fast)
-     - scan_in must not change within 0.235 ns after the scan_clk edge
+The layout of run ``signoff-release`` meets every budget above in both
+modes and at every corner. The smallest margins at the slow corner are
++0.066 ns of setup inside the block (the estimator) and, at the ports,
++0.518 ns from soft_ready to the FIFO read side. The worst hold slack is
++0.051 ns at the fast corner in both modes.
 
 The interfaces themselves, with the meaning of every port, are in
 :doc:`interface`.
@@ -335,7 +326,7 @@ timed. In functional operation test_mode and scan_en
 must be low, and scan_clk and scan_in should be held low, since the func
 constraints assume all four constant at 0.
 
-.. list-table:: Scan chains (run signoff-make)
+.. list-table:: Scan chains (run signoff-release)
    :header-rows: 1
 
    * - chain
@@ -384,10 +375,10 @@ constraints assume all four constant at 0.
      - 777
      - 0
 
-The chains hold 6,221 flops (run ``signoff-make``). None of them inverts, and
+The chains hold 6,221 flops (run ``signoff-release``). None of them inverts, and
 a lockup latch adds no shift cycle, so a full load takes 778 scan_clk cycles.
 The own scan shift check passed 256 bits through each chain of the final
-netlist (run ``signoff-make``), in a simulation with zero cell delays. Where a
+netlist (run ``signoff-release``), in a simulation with zero cell delays. Where a
 chain passes from one clock tree to another, a lockup latch on the launching
 flop's clock joins them. The chain file of the hand-off set gives the order of
 the flops.
@@ -459,7 +450,11 @@ these SRAMs would need an RTL change.
 Hand-off set
 ------------
 
-``make handoff`` writes the set into ``build/handoff/``.
+``make handoff`` writes the set into ``build/handoff/``, with the size of
+each item in ``MANIFEST.txt``. For release 1.0 it ran on the build of run
+``signoff-release`` (commit e36300f): the GDS is 80.2 MB, the LEF 42 kB,
+each Liberty view 167 kB, the netlist 9.4 MB, the chain file 618 kB and
+each SPEF 72.2 MB (runs/backend-release.rst lists every item).
 
 .. list-table::
    :header-rows: 1
@@ -489,11 +484,11 @@ Hand-off set
      - the cells added for hold and their share of the standard-cell area,
        by mode and corner
 
-The Liberty views of run ``signoff-make`` model the functional mode only, and
+The Liberty views of run ``signoff-release`` model the functional mode only, and
 scan_clk is a plain input in them. Scan timing at the chip level therefore
 needs the scan SDC with the netlist and SPEF.
 
-.. list-table:: Hold cells, every corner (run signoff-make)
+.. list-table:: Hold cells, every corner (run signoff-release)
    :header-rows: 1
 
    * - mode
@@ -501,10 +496,10 @@ needs the scan SDC with the netlist and SPEF.
      - area
      - share of the standard-cell area
    * - func
-     - 832
-     - 13,579 um2
-     - 1.21%
+     - 866
+     - 14,134 um2
+     - 1.25%
    * - scan, with the input delay chains
-     - 1,489
-     - 23,496 um2
-     - 2.09%
+     - 1,431
+     - 22,753 um2
+     - 2.02%

@@ -405,18 +405,18 @@ workload's power and ideal feeds where the chip's TopMetal2 is assumed to
 cross the TopMetal1 straps, every 150 um. The assumption in full and the
 share left for the chip's grid are in :doc:`integration` (Power).
 
-.. list-table:: Static IR drop per rail (run signoff-make)
+.. list-table:: Static IR drop per rail (run signoff-release)
    :header-rows: 1
 
    * - rail
      - drop
      - of the 1.2 V supply
    * - VDD
-     - 1.66 mV
-     - 0.138%
+     - 1.21 mV
+     - 0.101%
    * - VSS
-     - 1.34 mV
-     - 0.112%
+     - 1.49 mV
+     - 0.124%
 
 Clocking
 --------

@@ -279,3 +279,23 @@ um2 (for synthesis with the ABC buffers that the floorplan removes).
      - 0
      - 1,518,979
      - backend-closure.rst, closure-*.rst
+   * - signoff-rc (one make signoff)
+     - 8171e45
+     - full sign-off, SIGNOFF FAIL, 28 checks pass (slew on two nets; the record's pending row)
+     - +0.066
+     - 0
+     - +0.051 (both modes, fast)
+     - 0
+     - 0
+     - 1,521,936
+     - backend-rc.rst, closure-*.rst
+   * - signoff-release (one make signoff, then --release and make handoff on its build)
+     - e36300f
+     - full sign-off, SIGNOFF PASS, 30 checks pass; --release SIGNOFF PASS; release 1.0
+     - +0.066
+     - 0
+     - +0.051 (both modes, fast)
+     - 0
+     - 0
+     - 1,522,018
+     - backend-release.rst

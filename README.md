@@ -13,65 +13,66 @@ FEC's clock. Configuration is behind 32-bit APB. The design is specified in
 
 ![Placed cells by unit](runs/units.png)
 
-The picture is the final database of run `signoff-closure` (commit 04ef67c),
-drawn by `scripts/layout_picture.py`: standard cells coloured by unit, the
-six bank SRAMs under the north edge, the FIFO SRAM in the south-east, and
-the pins by group on the south, north and east edges. Logic cells without a
-hierarchical name take the unit of their nearest named neighbours. The clock
-trees are in [runs/clock_trees.png](runs/clock_trees.png).
+The picture is the final database of run `signoff-release` (commit
+e36300f), drawn by `scripts/layout_picture.py`: standard cells coloured by
+unit, the six bank SRAMs under the north edge, the FIFO SRAM in the
+south-east, and the pins by group on the south, north and east edges. Logic
+cells without a hierarchical name take the unit of their nearest named
+neighbours. The clock trees of the same database are in
+[runs/clock_trees.png](runs/clock_trees.png).
 
 ## Status
 
-The design is **not signed off** and release 1.0 has not been made. Run
-`signoff-closure` is one uninterrupted `make signoff` in a fresh clone at
-commit 04ef67c ([runs/backend-closure.rst](runs/backend-closure.rst)). Its
-verdict is **SIGNOFF FAIL** with 28 checks passing, among them slack (every
-mode and corner met), clocks, drc, lvs, routing, antenna, rtl, gatesim,
-equiv, power, ir and goals. Two checks fail, and each miss stands in
-[signoff/pending](signoff/pending): one SRAM output pin at 64.47 fF against
-64 (electrical), and the record check, whose stored wire length and
-excepted endpoints the new scan chains moved. Of the own checks, the scan
-tree means miss at the slow corner (0.128 ns against 0.1). soft_ready keeps
-+0.104 ns of setup margin, under the 0.2 ns we want before leaving the
-FIFO read side as it is, so an RTL change is due. Later commits change the
-hand-off scripts, records and documents, not the flow stages.
+**Release 1.0 is commit e36300f, signed off by run `signoff-release`.** That
+run is one `make signoff` in a fresh clone of the commit: it gave **SIGNOFF
+PASS** with 30 checks passing and 4 not applicable (frozen, rebuilt, levels,
+faults: the design configures none of them), and every own check passed and
+failed on its bad input. On the same build, `signoff run
+signoff/icecap_crx.toml --release` gave **SIGNOFF PASS** as well, and `make
+handoff` wrote the whole hand-off set. [signoff/pending](signoff/pending) is
+empty. The record is [runs/backend-release.rst](runs/backend-release.rst);
+what was run for the release and what was left unchecked is in
+[doc/release.rst](doc/release.rst). Commits after e36300f add only records,
+pictures and documents.
 
-| target | limit | measured | run, commit |
-|---|---|---|---|
-| throughput | at least 3,996 symbols per 1,000 clk_smp cycles | 4,000 | bench `workload`, signoff-closure |
-| ADC pins to tuning pins | at most 8 clk_smp cycles | 8 | bench `latency`, signoff-closure |
-| bench against model | bit-exact | RTL and both netlists (gatesim, 24 of 24) | signoff-closure, 04ef67c |
-| size | planned 64,000 cells at width 6 | 64,244 logic cells (sign-off passes up to 96,000) | signoff-closure, 04ef67c |
-| outline | 1.6:1, 54% starting utilization, die area 2,524,000 to 2,575,000 um2 | die 2,019.36 x 1,262.52 um (2,549,482 um2); starting 54.0%, placed 56.1%, final 60.2% | signoff-closure; own utilization check |
-| setup | met in both modes | func +0.073 ns (slow), +1.672 (typ), +2.536 (fast); scan +11.552 ns (slow) | signoff-closure, 04ef67c |
-| hold | met in both modes | +0.193 (slow), +0.108 (typ), +0.051 ns (fast), both modes | signoff-closure, 04ef67c |
-| electrical | Liberty limits | one SRAM output, u_bank2_i A_DOUT[13], 64.47 fF against 64 | signoff-closure, 04ef67c |
-| clock slew | at most 150 ps at the typical corner | 90.7 ps | signoff-closure, 04ef67c |
-| hold cells | under 8% of standard-cell area | func 1.24%, scan 1.99%, every corner | own hold-share check, signoff-closure |
-| scan tree means | within 0.1 ns at every corner | 0.128 ns slow, 0.068 typ, 0.050 fast | own clock check, signoff-closure |
-| scan chains | shift through all eight | 8 of 8, 777 and 778 flops, 4 lockup latches | own scan shift check, signoff-closure |
-| routing | no overflow, no violation | 0 overflow, 0 router markers, antenna clean | signoff-closure, 04ef67c |
-| strict antenna deck | at most 220 on a 200 limit | 4 nets, worst 209.76 | own-antenna-strict on signoff-closure's GDS |
-| DRC, LVS | clean | clean | signoff-closure, 04ef67c |
-| power | none given | 107.9 mW, workload, typical corner | signoff-closure, 04ef67c |
-| static IR drop | 2% per rail | 0.137% (1.64 mV) | signoff-closure, 04ef67c |
+Every figure below comes from run `signoff-release` at commit e36300f, from
+sign-off's report unless the row names an own check.
+
+| target | limit | measured |
+|---|---|---|
+| throughput | at least 3,996 symbols per 1,000 clk_smp cycles | 4,000 (bench `workload`) |
+| ADC pins to tuning pins | at most 8 clk_smp cycles | 8 (bench `latency`) |
+| bench against model | bit-exact | RTL and both netlists (gatesim, 24 of 24) |
+| size | planned 64,000 cells at width 6 | 64,128 logic cells (sign-off passes up to 96,000) |
+| outline | 1.6:1, 54% starting utilization, die area 2,524,000 to 2,575,000 um2 | die 2,019.36 x 1,262.52 um (2,549,482 um2); starting 54.0%, placed 56.2%, final 60.3% (own utilization check) |
+| setup | met in both modes | func +0.066 ns (slow), +1.694 (typ), +2.561 (fast); scan +11.328 (slow), +14.320 (typ), +16.056 (fast); TNS 0 |
+| hold | met in both modes | +0.167 (slow), +0.094 (typ), +0.051 ns (fast), both modes |
+| electrical | Liberty limits | met; worst load 51.07 fF of 64 (bank SRAM output), worst slew 0.453 of 0.595 ns (FIFO SRAM input), slow corner |
+| clock slew | at most 150 ps at the typical corner | 140.5 ps |
+| hold cells | under 8% of standard-cell area | func 1.25%, scan 2.02%, every corner (own hold-share check) |
+| scan tree means | within 0.1 ns at every corner | 0.063 ns slow, 0.060 typ, 0.052 fast (own clock check) |
+| scan chains | shift through all eight | 8 of 8, 777 and 778 flops, 4 lockup latches (own scan shift check) |
+| routing | no overflow, no violation | 0 router markers, 0 opens, 0 shorts, antenna clean |
+| strict antenna deck | at most 220 on a 200 limit | no marker (own-antenna-strict on the release GDS) |
+| DRC, LVS | clean | clean |
+| power | none given | 108.35 mW, workload, typical corner |
+| static IR drop | 2% per rail | VDD 1.21 mV (0.101%), VSS 1.49 mV (0.124%) |
 
 Open:
 
-- The SRAM output load miss and the record check (signoff/pending).
-- Scan tree means at the slow corner (runs/closure-tree-means.rst).
-- soft_ready's setup margin of +0.104 ns calls for an output register on
-  the FIFO read side (runs/closure-setup.rst); not made.
-- `signoff run --release` has not run. `make handoff` builds the whole set
-  from a final database; at 04ef67c two of its scripts stopped, fixed since.
-- The integration notes and the specification's IR figures still name run
-  `signoff-make`.
+- Nothing of sign-off. The checks that were not run, and why, are listed in
+  [doc/release.rst](doc/release.rst) (Not checked), among them dynamic IR
+  drop, DRC with the neighbours abutted, scan test coverage and a memory
+  test of the SRAMs.
 - The Costas loop pulls in about 1.7 MHz at most with the assumed laser and
   DAC delay (specification, Loop constants and defaults).
 
 Closed and stated: the Metal5 straps stand only over the SRAMs, with the
 reason in the specification's power section; the planned size is 64,000
-cells; the utilization target is judged at the floorplan.
+cells; the utilization target is judged at the floorplan; soft_ready's
+margin (+0.518 ns after the FIFO read side change of 4390205,
+[runs/closure-setup.rst](runs/closure-setup.rst)); the scan tree means
+([runs/closure-tree-means.rst](runs/closure-tree-means.rst)).
 
 ## Layout of the repository
 
@@ -100,17 +101,19 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off function checks (lock, design, bench, coverage,
-mutants), the four-state check and its deliberate failure, the flow from
+mutants), the four-state check and its deliberate failure, the FIFO read
+side's equivalence check and its deliberate failure, the flow from
 synthesis through placement with the floorplan and scan check, and the early
 sign-off on the placed database. From a clean clone with an empty HOME it
-passed (5 passed, 0 failed) in 22 min 5 s at commit 04ef67c, beside the
-back-end run of that commit. Other targets:
+passed (7 passed, 0 failed) in 9 min 3 s at commit 8171e45, beside a
+back-end run. Other targets:
 
 | target | what it does |
 |---|---|
 | `make bench` | `signoff run signoff/icecap_crx.toml --only lock,design,bench` |
 | `make mutants` | the same with mutants |
 | `make four-state` | the Icarus four-state check |
+| `make fifo-equiv` | the FIFO read side against its form before the soft_ready change (Yosys), and the same on a bad copy, which must fail |
 | `make cases` | regenerate `tests/cases/` from the model |
 | `make flow-synth`, `flow-floorplan`, `flow-pdn`, `flow-place` | flow stages, each restarting when its inputs' content changes |
 | `make ci-place` | the flow through placement with its checks |
