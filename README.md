@@ -105,8 +105,8 @@ mutants), the four-state check and its deliberate failure, the FIFO read
 side's equivalence check and its deliberate failure, the flow from
 synthesis through placement with the floorplan and scan check, and the early
 sign-off on the placed database. From a clean clone with an empty HOME it
-passed (7 passed, 0 failed) in 9 min 3 s at commit 8171e45, beside a
-back-end run. Other targets:
+passed (7 passed, 0 failed) in 10 min 19 s at commit c7c39ce, the
+release's records commit, and in 9 min 3 s at 8171e45. Other targets:
 
 | target | what it does |
 |---|---|
