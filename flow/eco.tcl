@@ -145,6 +145,30 @@ proc split_clock_nets {roots} {
   return $split
 }
 
+# A new cell named name, whose input takes the net of the given loads and
+# whose output drives them on a net of its own (name_net), placed at x y.
+# A load on a dont_touch instance is moved all the same and keeps its mark.
+# Returns the new cell.
+proc buffer_loads {master name loads x y} {
+  set block [ord::get_db_block]
+  set net [[lindex $loads 0] getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set inner [odb::dbNet_create $block ${name}_net]
+  foreach load $loads {
+    set inst [$load getInst]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $load disconnect
+    $load connect $inner
+    $inst setDoNotTouch $held
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $inner
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 # Buffers at SRAM pins over the slew or capacitance limit
 # repair_design finds these on the extracted nets but cannot mend them in a
 # round (it times its own changes without wires, EST-0027): in run
@@ -191,28 +215,20 @@ proc macro_pin_buffers {master margin} {
     if {[$block findInst macro_pin_buffer_$safe] ne "NULL"} {
       continue
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] macro_pin_buffer_$safe]
-    set inner [odb::dbNet_create $block macro_pin_buffer_${safe}_net]
     if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $inner
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm X] connect $inner
+      set loads [list $iterm]
     } else {
-      foreach load [$net getITerms] {
-        if {$load ne $iterm} {
-          $load disconnect
-          $load connect $inner
-        }
-      }
       foreach bterm [$net getBTerms] {
         error "macro pin $name drives port [$bterm getName]"
       }
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm X] connect $inner
+      set loads {}
+      foreach load [$net getITerms] {
+        if {$load ne $iterm} {
+          lappend loads $load
+        }
+      }
     }
-    $buffer setLocation [$box xMin] [expr {[$box yMin] - 2000}]
-    $buffer setPlacementStatus PLACED
+    buffer_loads $master macro_pin_buffer_$safe $loads [$box xMin] [expr {[$box yMin] - 2000}]
     incr added
   }
   puts "ECO: $added buffers at SRAM pins over their slew or load limit or within $margin% of it"
@@ -224,7 +240,7 @@ proc macro_pin_buffers {master margin} {
 # signoff-rc (8171e45) the last func round's electrical repair stopped with
 # RSZ-0074, and sign-off read six pins over the slew limit at the slow
 # corner, worst place20139/A at 3.244 ns (limit 2.507): an sg13g2_o21ai_1
-# drives net _089135_ over about 440 um to three loads. The buffer stands
+# drives net _089135_ over about 440 um to two loads. The buffer stands
 # at the driver and takes every load, so the driver sees a short wire.
 # SRAM pins are left to macro_pin_buffers, clock nets to the tree and the
 # clock-pin buffers, and nets that reach a port to the port buffers.
@@ -288,21 +304,8 @@ proc net_drive_buffers {master} {
     if {[$block findInst drive_buffer_$safe] ne "NULL"} {
       continue
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] drive_buffer_$safe]
-    set inner [odb::dbNet_create $block drive_buffer_${safe}_net]
-    foreach load $loads {
-      set inst [$load getInst]
-      set held [$inst isDoNotTouch]
-      $inst setDoNotTouch 0
-      $load disconnect
-      $load connect $inner
-      $inst setDoNotTouch $held
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $inner
-    set location [$driver_inst getLocation]
-    $buffer setLocation [lindex $location 0] [lindex $location 1]
-    $buffer setPlacementStatus PLACED
+    lassign [$driver_inst getLocation] x y
+    buffer_loads $master drive_buffer_$safe $loads $x $y
     puts "ECO: net $name over its slew or load limit, buffer drive_buffer_$safe after [$driver_inst getName] takes its [llength $loads] loads"
     incr added
   }
@@ -334,18 +337,10 @@ proc clock_pin_buffers {master limit} {
     if {[[$inst getMaster] isBlock]} {
       continue
     }
-    set net [$iterm getNet]
     set safe [regsub -all {[^A-Za-z0-9_]} $name _]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clock_pin_buffer_$safe]
-    set inner [odb::dbNet_create $block clock_pin_buffer_${safe}_net]
-    $inner setSigType CLOCK
-    $iterm disconnect
-    $iterm connect $inner
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $inner
-    set location [$inst getLocation]
-    $buffer setLocation [lindex $location 0] [lindex $location 1]
-    $buffer setPlacementStatus PLACED
+    lassign [$inst getLocation] x y
+    buffer_loads $master clock_pin_buffer_$safe [list $iterm] $x $y
+    [$block findNet clock_pin_buffer_${safe}_net] setSigType CLOCK
     puts [format "ECO: clock pin %s at %.1f ps, buffered" $name [expr {$slew * 1e3}]]
     incr added
   }
