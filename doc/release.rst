@@ -5,9 +5,14 @@ Release 1.0 of ``icecap_crx`` is commit e36300f, signed off by run
 ``signoff-release``: one ``make signoff`` in a fresh clone of that commit
 and, on the same build, ``signoff run signoff/icecap_crx.toml --release``
 (beside the sign-off run of ``make signoff``, once the GDS and views were
-written) and ``make handoff`` (after both). The records are ``runs/backend-release.rst`` (the run)
-and ``runs/table.rst`` (its row). Later commits add only records, pictures
-and documents; none of them changes an input of the flow or of sign-off.
+written) and ``make handoff`` (after both). The records are
+``runs/backend-release.rst`` (the run) and ``runs/table.rst`` (its row).
+Later commits add records, pictures and documents, and one change to a flow
+input: 5b119d8 gives the ECO's three buffer insertions (SRAM pins, drivers
+of long nets, clock pins) one shared procedure. Called the same way on run
+signoff-rc's final database, the procedures before and after it wrote
+byte-identical DEF files; no full run was made at that commit, and the
+release is e36300f.
 
 This page says what was run for the release, what each run found, and what
 was left unchecked and why.

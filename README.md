@@ -32,8 +32,12 @@ signoff/icecap_crx.toml --release` gave **SIGNOFF PASS** as well, and `make
 handoff` wrote the whole hand-off set. [signoff/pending](signoff/pending) is
 empty. The record is [runs/backend-release.rst](runs/backend-release.rst);
 what was run for the release and what was left unchecked is in
-[doc/release.rst](doc/release.rst). Commits after e36300f add only records,
-pictures and documents.
+[doc/release.rst](doc/release.rst). Commits after e36300f add records,
+pictures and documents, and one restructuring of `flow/eco.tcl` (5b119d8:
+the three buffer insertions share one procedure). On the release's
+signoff-rc database the old and new procedures wrote byte-identical DEF
+files, but that commit has not been through a full `make signoff`; the
+release stays e36300f.
 
 Every figure below comes from run `signoff-release` at commit e36300f, from
 sign-off's report unless the row names an own check.
