@@ -56,7 +56,8 @@ Ports
      - out
      - clk_fec
      - eight soft decisions, ``[4k+3:4k]`` the k-th oldest, two's complement
-       from -7 to +7, positive for the symbol +1 (bit 0)
+       from -7 to +7, positive for the symbol -1 (bit 1) from release 1.1
+       on (release 1.0: positive for the symbol +1)
    * - soft_valid
      - out
      - clk_fec
@@ -139,6 +140,11 @@ integrators hold, and the symbols still reach the FEC. A symbol whose four
 samples all come from invalid words gives the decision 0. One next to a valid
 word is interpolated from the valid samples and the zeros, so it can be weak
 but non-zero.
+
+Release 1.1 sends every soft decision with the FEC's sign, +k for the
+symbol -1 and -k for the symbol +1 at confidence k, which is the negation of
+release 1.0's decision. Nothing else changes at the ports. The two releases
+are compared in :doc:`specification` (Derotator).
 
 After a clk_smp reset tune_word returns to 0 with tune_strobe low, and no
 strobe follows until the first valid span after the restart. A DAC that loads

@@ -262,12 +262,41 @@ The symbol is derotated by ``phi`` and only the real part is kept::
 
     q  = ((phi + 16) >> 5) mod 512
     r  = yi * COS[q] + yq * SIN[q]
-    soft = clamp((r + 2**(s - 1)) >>> s, -7, 7),   s = W + SOFT_SHIFT
+    soft = -clamp((r + 2**(s - 1)) >>> s, -7, 7),   s = W + SOFT_SHIFT
 
 with ``COS[q] = round(127 * cos(2*pi*q/512))`` and
-``SIN[q] = round(127 * sin(2*pi*q/512))``. A positive soft decision stands for
-the symbol +1 (bit 0), and its magnitude is the confidence. -8 is never sent.
-Zero samples give 0, the weakest decision.
+``SIN[q] = round(127 * sin(2*pi*q/512))``. The FEC takes a positive soft
+decision for the symbol -1 (bit 1) and a negative one for the symbol +1
+(bit 0), and the magnitude is the confidence. A decision is therefore +k for
+the symbol -1 and -k for the symbol +1, with k from 0 to 7. -8 is never
+sent. Zero samples give 0, the weakest decision.
+
+The negation is release 1.1's change. Release 1.0 sent the clamped value
+itself, positive for the symbol +1. Release 1.1 negates it after the rounding
+and the clamp, so every decision is exactly the two's complement negation of
+release 1.0's for the same input.
+
+.. list-table:: Soft decisions of the two releases
+   :header-rows: 1
+
+   * - symbol and confidence
+     - release 1.0
+     - release 1.1
+   * - +1, full
+     - +7 (0x7)
+     - -7 (0x9)
+   * - +1, weak
+     - +2 (0x2)
+     - -2 (0xE)
+   * - none (zero samples)
+     - 0 (0x0)
+     - 0 (0x0)
+   * - -1, weak
+     - -3 (0xD)
+     - +3 (0x3)
+   * - -1, full
+     - -7 (0x9)
+     - +7 (0x7)
 
 Soft output
 -----------
@@ -439,3 +468,17 @@ register hold time near 0.05 ns, each of the 97 inputs needs about
 places next to the pins. At ``L`` = 1.5 ns that is about 1.3 ns an input,
 four or five delay cells, or about 6,000 um2 for all of them, against a hold
 budget of 8% of the standard-cell area (77,000 um2).
+
+Releases
+--------
+
+Release 1.1 differs from release 1.0 only in the sign of the soft decisions
+(see Derotator). It is built as a functional ECO on release 1.0's routed
+database, so release 1.0's RTL in ``rtl/`` stays as it is, and make still
+builds release 1.0 from it. The negation is the patch
+``eco/soft_sign.patch`` to ``soft_quantizer``. ``make eco-rtl`` applies it to
+a copy of ``rtl/`` in ``build/eco/src/rtl/`` and writes the copy's design
+description beside it. The quantizer lies between the derotator's real-part
+registers and its decision registers, so no register is added or removed.
+Ports, pin order, port budgets, the FIFO, stalls, drop counting, the
+register map, throughput and latency are release 1.0's.

@@ -12,9 +12,10 @@ RTL gives exactly the model's outputs. Since the model's plant closed the
 phase-lock loop on those same tuning words, the replay is exact for as long
 as the tuning words agree, and the bench checks precisely that.
 
-Each run is selected by ``+test=NAME`` and reads its own case folder. The
-sign-off command adds ``+period_ns`` for clk_smp, which the bench honours
-in every run but scan_mode.
+Each run is selected by ``+test=NAME`` and reads its own case folder.
+Release 1.1's bench reads the expected soft words from a folder of their own
+(see Release 1.1). The sign-off command adds ``+period_ns`` for clk_smp,
+which the bench honours in every run but scan_mode.
 An optional ``+seed=N`` changes the random FEC stalls and the filler data.
 A run passes when its last line is ``BENCH PASS``. Every failed check prints
 a line starting with ``BENCH FAIL`` with the time, the cycle or word index,
@@ -312,6 +313,10 @@ assertions fails. ``+drop_reset=smp``, ``fec`` or
 
     scripts/four_state_check.sh                   # passes
     scripts/four_state_check.sh +drop_reset=smp   # must fail
+
+``RTL_DIR`` points the script at another RTL folder. CI runs it on release
+1.1's copy (``build/eco/src/rtl``), which holds every file of ``rtl/`` and
+differs from it only in the soft quantizer's sign.
 
 Not checked
 -----------
@@ -698,3 +703,62 @@ The four-state check passes with 8,095 samples and no failed assertion. With
 clk_smp cycles, and the RTL's assertions fail on unknown operands), and
 ``+drop_reset=fec`` and ``+drop_reset=apb`` fail as well.
 
+Release 1.1
+-----------
+
+Release 1.1 negates every soft decision (:doc:`specification`, Derotator and
+Releases). ``make eco-rtl`` writes its RTL, ``rtl/`` with
+``eco/soft_sign.patch`` applied, to ``build/eco/src/rtl/``, and
+``eco/make_design.py`` writes ``build/eco/src/design.json`` beside it. That
+file is ``design.json`` with every RTL path moved into the copy and the bench
+define ``SOFT_CASES`` set to ``"tests/cases/release_1_1"``.
+``signoff/icecap_crx_1_1.toml`` reads it.
+
+The bench and its twelve runs are release 1.0's. ``SOFT_CASES`` moves only
+the folder of the expected soft words, so each run compares its soft stream
+with ``tests/cases/release_1_1/NAME/`` and reads every other file from
+``tests/cases/NAME/``. Without the define the bench reads
+``tests/cases/NAME/`` alone, as it did for release 1.0. To build the bench by
+hand for release 1.1, give Verilator ``build/eco/src/rtl/`` in place of
+``rtl/`` and ``-DSOFT_CASES='"tests/cases/release_1_1"'``.
+
+The configuration plants one fault, ``tests/faults/soft_sign_1_0.patch``,
+which takes the negation out of ``eco/soft_sign.patch``. After ``make
+eco-rtl`` the copy then sends release 1.0's sign, and the bench must fail.
+
+The checks below were run on a machine shared with a place-and-route run,
+so the times are upper bounds. Each run's reports are in the folder given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 45 15
+
+   * - run (folder)
+     - result
+     - wall time
+   * - ``signoff run signoff/icecap_crx_1_1.toml --only
+       lock,design,bench,coverage,mutants`` (``build/func_1_1/all``)
+     - Lock 1 of 1, design 14 of 14 and bench 18 of 18 items. Lines 98.3%
+       (1,300 of 1,322) and branches 98.0% (551 of 562). Mutants 28 of 30
+       over all modules and 16 of 20 in control logic.
+     - 7 min 3 s
+   * - ``signoff run signoff/icecap_crx_1_1.toml --only
+       lock,design,bench,faults`` (``build/func_1_1/faults``)
+     - Lock, design and bench as above. Faults 1 of 1, caught by the
+       workload run at soft word 0.
+     - 59 s
+   * - ``signoff run signoff/icecap_crx.toml --only lock,design,bench``
+       (``build/func_1_0/bench``)
+     - Lock 2 of 2, design 14 of 14 and bench 18 of 18 items.
+     - 29 s
+   * - ``scripts/four_state_check.sh`` with ``RTL_DIR=build/eco/src/rtl``
+     - Passes with 8,095 samples, and fails with ``+drop_reset=smp``
+       (2,705 misses).
+     - 23 s
+
+Both releases give ``FIGURE symbols_per_kcycle 4000`` and
+``FIGURE adc_to_tuning_cycles 8``. Coverage and mutants give exactly the
+figures of release 1.0's last RTL change (RTL freeze, 4390205), and the six
+survivors are those listed under Mutation check. The draw put one mutant
+into the new negation's operand (bit 0 of lane 4's clamped value inverted),
+which adc_gaps caught.

@@ -57,6 +57,11 @@ SIN_TABLE = [round(127 * math.sin(2 * math.pi * q / 512)) for q in range(512)]
 BLOCK_LENGTH_MIN = 64
 BLOCK_LENGTH_MAX = 1024
 
+# soft decision sign by release
+# Release 1.1 negates every decision, so that it is positive for the symbol
+# -1 (bit 1) as the FEC takes it.
+SOFT_SIGN = {"1.0": 1, "1.1": -1}
+
 
 @dataclass
 class Config:
@@ -246,9 +251,10 @@ def estimate_blocks(symbols, block_length_of):
     return blocks
 
 
-def derotate(symbols, blocks, soft_shift):
+def derotate(symbols, blocks, soft_shift, release="1.0"):
     """Soft decisions of every symbol whose estimates are complete."""
     shift = W + soft_shift
+    sign = SOFT_SIGN[release]
     decisions = []
     for b, block in enumerate(blocks):
         for index in range(block.length):
@@ -263,7 +269,7 @@ def derotate(symbols, blocks, soft_shift):
             q = ((phi + 16) >> 5) % 512
             yi, yq = symbols[block.start + index]
             r = yi * COS_TABLE[q] + yq * SIN_TABLE[q]
-            decisions.append(min(max((r + (1 << (shift - 1))) >> shift, -7), 7))
+            decisions.append(sign * min(max((r + (1 << (shift - 1))) >> shift, -7), 7))
     return decisions
 
 
@@ -287,7 +293,7 @@ class Result:
     words: list = field(default_factory=list)
 
 
-def back_end(spans, soft_shift):
+def back_end(spans, soft_shift, release="1.0"):
     """Block estimator and derotator over the symbol stream of the given spans."""
     result = Result(spans=spans)
     block_lengths = []
@@ -297,12 +303,12 @@ def back_end(spans, soft_shift):
             result.symbol_spans.append(span.index)
             block_lengths.append(span.config.block_length)
     result.blocks = estimate_blocks(result.symbols, lambda g: block_lengths[g])
-    result.decisions = derotate(result.symbols, result.blocks, soft_shift)
+    result.decisions = derotate(result.symbols, result.blocks, soft_shift, release)
     result.words = pack_words(result.decisions)
     return result
 
 
-def run(windows, config=None, changes=None):
+def run(windows, config=None, changes=None, release="1.0"):
     """Open-loop run over a list of windows (valid, samples_i, samples_q).
 
     changes maps a span index to the configuration fields that are in force
@@ -318,4 +324,4 @@ def run(windows, config=None, changes=None):
                 raise ValueError("SOFT_SHIFT can only change between segments")
             receiver.update(**changes[n])
         spans.append(receiver.step(valid, samples_i, samples_q))
-    return back_end(spans, soft_shift)
+    return back_end(spans, soft_shift, release)

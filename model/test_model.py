@@ -61,6 +61,19 @@ def test_derotation_sign():
     assert all(value == 5 for value in decisions)
 
 
+def test_release_sign():
+    # release 1.1 sends exactly the negated decision of release 1.0, never -8
+    amplitude = 1 << (model.W - 1)
+    symbols = [(value, 0) for value in range(-amplitude, amplitude)] * 8
+    blocks = model.estimate_blocks(symbols, lambda g: 64)
+    decisions = model.derotate(symbols, blocks, 3)
+    negated = model.derotate(symbols, blocks, 3, release="1.1")
+    assert set(decisions) == set(range(-7, 8))
+    assert negated == [-value for value in decisions]
+    assert model.pack_words([7, 0, -1, 1, -7, 3, 0, 0]) == [0x00391f07]
+    assert model.pack_words([-7, 0, 1, -1, 7, -3, 0, 0]) == [0x00d7f109]
+
+
 def test_stim_layout():
     samples_i = [-1, 0, 0, 0, 0, 0, 0, 0]
     samples_q = [0, 0, 0, 0, 0, 0, 0, -32]

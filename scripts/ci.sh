@@ -1,11 +1,12 @@
 #!/usr/bin/env bash
-# The test command: function checks with coverage, the four-state check, the FIFO read
-# side's equivalence check, the flow through placement with its floorplan check, and
-# the early sign-off on the placed design.
+# The test command: function checks of release 1.1 with coverage and of release 1.0, the
+# four-state check, the FIFO read side's equivalence check, the flow through placement with
+# its floorplan check, and the early sign-off on the placed design.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 config=signoff/icecap_crx.toml
+config_1_1=signoff/icecap_crx_1_1.toml
 passed=0
 failed=0
 
@@ -26,9 +27,19 @@ expect_failure() {
   ! "$@"
 }
 
-step "sign-off lock, design, bench, coverage, mutants" signoff run "$config" --only lock,design,bench,coverage,mutants
-step "four-state check" bash scripts/four_state_check.sh
-step "four-state check fails with rst_smp_n held" expect_failure bash scripts/four_state_check.sh +drop_reset=smp
+# release 1.1, on the patched copy of rtl/
+step "release 1.1 RTL" make eco-rtl
+step "release 1.1 sign-off lock, design, bench, coverage, mutants" signoff run "$config_1_1" --only lock,design,bench,coverage,mutants
+
+# release 1.0
+step "release 1.0 sign-off lock, design, bench" signoff run "$config" --only lock,design,bench
+
+# The four-state check runs on release 1.1's copy, which holds every file of rtl/ and
+# differs only in the soft quantizer's sign.
+rtl_1_1=build/eco/src/rtl
+step "four-state check" env RTL_DIR="$rtl_1_1" bash scripts/four_state_check.sh
+step "four-state check fails with rst_smp_n held" expect_failure env RTL_DIR="$rtl_1_1" bash scripts/four_state_check.sh +drop_reset=smp
+
 step "FIFO read side equal to its form before the soft_ready change" bash scripts/fifo_read_equiv.sh
 step "FIFO read side check fails on a changed stall enable" expect_failure bash scripts/fifo_read_equiv.sh bad
 step "flow through placement with floorplan checks" make ci-place

@@ -1,12 +1,14 @@
 #!/bin/sh
-# Four-state reset check in Icarus; extra arguments go to the simulation (+drop_reset=smp)
+# Four-state reset check in Icarus; extra arguments go to the simulation (+drop_reset=smp),
+# and RTL_DIR names another RTL folder (build/eco/src/rtl for release 1.1)
 set -eu
 cd "$(dirname "$0")/.."
 
 build=${FOUR_STATE_DIR:-build/tb/four_state}
+rtl_dir=${RTL_DIR:-rtl}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-rtl="rtl/icecap_crx_pkg.sv $(ls rtl/*.sv | grep -v icecap_crx_pkg.sv | tr '\n' ' ')"
+rtl="$rtl_dir/icecap_crx_pkg.sv $(ls "$rtl_dir"/*.sv | grep -v icecap_crx_pkg.sv | tr '\n' ' ')"
 mkdir -p "$build"
 
 # Icarus cannot elaborate variable indices into multi-dimensional packed arrays

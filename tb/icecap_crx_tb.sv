@@ -1,6 +1,13 @@
 `timescale 1ns / 1ps
 
 // Icecap-CRX top-level testbench, compared bit-exactly with the reference model's cases
+
+// Folder that holds the expected soft words, one folder per case below it.
+// A release whose soft words differ points it at its own folder.
+`ifndef SOFT_CASES
+`define SOFT_CASES "tests/cases"
+`endif
+
 module icecap_crx_tb;
   import icecap_crx_pkg::*;
 
@@ -113,6 +120,7 @@ module icecap_crx_tb;
   int background = 0;
   string test_name;
   string case_dir;
+  string soft_dir;
   real smp_period_ns = 7.272;
   real fec_period_ns = 8.0;
   real apb_period_ns = 20.0;
@@ -208,6 +216,10 @@ module icecap_crx_tb;
     return $sformatf("%s/seg%0d_%s", case_dir, segment, suffix);
   endfunction
 
+  function automatic string soft_file(input int segment);
+    return $sformatf("%s/seg%0d_soft.hex", soft_dir, segment);
+  endfunction
+
   function automatic int run_find(input string key, input int index);
     int seen = 0;
     foreach (run_key[i]) begin
@@ -277,8 +289,8 @@ module icecap_crx_tb;
     while ($fscanf(fd, "%h", tune_line) == 1) tune.push_back(tune_line);
     $fclose(fd);
 
-    fd = $fopen(case_file(segment, "soft.hex"), "r");
-    if (fd == 0) abort({"cannot open ", case_file(segment, "soft.hex")});
+    fd = $fopen(soft_file(segment), "r");
+    if (fd == 0) abort({"cannot open ", soft_file(segment)});
     while ($fscanf(fd, "%h", soft_line) == 1) soft_expected.push_back(soft_line);
     $fclose(fd);
 
@@ -1340,7 +1352,8 @@ module icecap_crx_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     case_dir = {"tests/cases/", test_name};
-    $display("run %s, clk_smp period %0.3f ns", test_name, smp_period_ns);
+    soft_dir = {`SOFT_CASES, "/", test_name};
+    $display("run %s, clk_smp period %0.3f ns, soft words from %s", test_name, smp_period_ns, soft_dir);
     read_run_file();
     read_segment(0);
     windows = stim.size() * (run_count("trial") + 1) * (run_count("reset") + 1);
