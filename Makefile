@@ -1,9 +1,12 @@
 # Icecap-CRX build and sign-off
 SHELL := /bin/bash
-CONFIG := signoff/icecap_crx.toml
+# Release 1.1 is the current one: release 1.0 with the ECO of eco/
+CONFIG := signoff/icecap_crx_1_1.toml
+CONFIG_1_0 := signoff/icecap_crx.toml
+COMMON_CONFIG := signoff/icecap_crx_common.toml
 PYTHON ?= python3
 
-.PHONY: all ci bench mutants coverage cases four-state fifo-equiv early signoff power-sources handoff clean
+.PHONY: all ci bench bench-1.0 mutants coverage cases four-state fifo-equiv early signoff signoff-1.0 power-sources clean
 
 all: bench
 
@@ -11,15 +14,19 @@ all: bench
 cases:
 	$(PYTHON) model/make_cases.py
 
-# function checks
-bench:
+# function checks of release 1.1, on the patched copy of the RTL
+bench: eco-rtl
 	signoff run $(CONFIG) --only lock,design,bench
 
-mutants:
+mutants: eco-rtl
 	signoff run $(CONFIG) --only lock,design,bench,mutants
 
-coverage:
+coverage: eco-rtl
 	signoff run $(CONFIG) --only lock,design,bench,coverage
+
+# and of release 1.0
+bench-1.0:
+	signoff run $(CONFIG_1_0) --only lock,design,bench
 
 four-state:
 	bash scripts/four_state_check.sh
@@ -29,24 +36,40 @@ fifo-equiv:
 	bash scripts/fifo_read_equiv.sh
 	! bash scripts/fifo_read_equiv.sh bad
 
+-include eco/eco.mk
 -include flow/flow.mk
 -include flow/backend.mk
 -include flow/own_checks.mk
 -include flow/handoff.mk
+-include flow/patch.mk
 
 # The back end starts from the placed database, which flow.mk builds in a
 # make of its own, so each back-end target brings it up to date first.
 flow-cts flow-route flow-eco flow-final flow-views: flow-place
 
+# Release 1.1 starts from release 1.0's final database and the patched RTL.
+eco-synth eco-cone eco-patch eco-final eco-views: eco-rtl
+eco-patch eco-final eco-views: flow-final
+
 # supply feed points of the sign-off configuration (generated section)
 power-sources: flow-pdn
-	PDN_DB=build/flow/3_pdn.odb SIGNOFF_CONFIG=$(CONFIG) openroad -no_init -exit scripts/power_sources.tcl
+	PDN_DB=build/flow/3_pdn.odb SIGNOFF_CONFIG=$(COMMON_CONFIG) openroad -no_init -exit scripts/power_sources.tcl
 
-# full sign-off: every stage to the GDS and views, then the whole check and
-# the project's own layout checks, each of which must also fail on a bad input
-signoff: flow-final flow-views power-sources
+# Full sign-off of release 1.1: release 1.0's database, the ECO, the GDS and
+# views, then the whole check and the project's own layout checks on the
+# ECO's database, each of which must also fail on a bad input
+RELEASE_1_1_BUILD = BACKEND_BUILD=$(CURDIR)/build/eco VIEWS=$(CURDIR)/build/eco/views
+
+signoff: eco-final eco-views power-sources
 	status=0; \
 	signoff run $(CONFIG) || status=1; \
+	$(MAKE) -k own-checks own-checks-bad $(RELEASE_1_1_BUILD) || status=1; \
+	exit $$status
+
+# Full sign-off of release 1.0, as it was released
+signoff-1.0: flow-final flow-views power-sources
+	status=0; \
+	signoff run $(CONFIG_1_0) || status=1; \
 	$(MAKE) -k own-checks own-checks-bad || status=1; \
 	exit $$status
 
@@ -55,4 +78,4 @@ ci:
 	bash scripts/ci.sh
 
 clean:
-	rm -rf build/flow build/signoff build/tb
+	rm -rf build/flow build/eco build/signoff build/tb

@@ -4,19 +4,25 @@ HANDOFF_TARGETS = handoff handoff-chains-bad
 
 ifeq ($(HANDOFF_INNER),)
 
-# The set is built from the final database and the views, which
-# flow-final and flow-views bring up to date first. Given a build of
-# another place (BACKEND_BUILD or VIEWS on the command line), or with
-# HANDOFF_NO_BUILD=1, the set is made from what is there and no flow stage
-# runs.
+# The set of release 1.1 is built from the ECO's final database and views,
+# and release 1.0's (handoff-1.0) from the flow's; each brings them up to
+# date first. Given a build of another place (BACKEND_BUILD or VIEWS on the
+# command line), or with HANDOFF_NO_BUILD=1, the set is made from what is
+# there and no flow stage runs.
 HANDOFF_NO_BUILD ?= $(if $(filter command line,$(origin BACKEND_BUILD) $(origin VIEWS)),1)
+RELEASE_1_1_BUILD = BACKEND_BUILD=$(CURDIR)/build/eco VIEWS=$(CURDIR)/build/eco/views
 
-.PHONY: $(HANDOFF_TARGETS)
+.PHONY: $(HANDOFF_TARGETS) handoff-1.0 handoff-chains-bad-1.0
 ifeq ($(HANDOFF_NO_BUILD),)
-handoff: flow-final flow-views
+handoff handoff-chains-bad: eco-final eco-views
+handoff-1.0 handoff-chains-bad-1.0: flow-final flow-views
 endif
 $(HANDOFF_TARGETS):
-	@$(MAKE) --no-print-directory -f flow/handoff.mk HANDOFF_INNER=1 $@
+	@$(MAKE) --no-print-directory -f flow/handoff.mk HANDOFF_INNER=1 \
+	  $(if $(filter command line,$(origin BACKEND_BUILD) $(origin VIEWS)),,$(RELEASE_1_1_BUILD)) $@
+
+handoff-1.0 handoff-chains-bad-1.0:
+	@$(MAKE) --no-print-directory -f flow/handoff.mk HANDOFF_INNER=1 $(@:-1.0=)
 
 else
 

@@ -1,0 +1,397 @@
+# Functional patch: the new cones replace the old ones in the routed database
+
+source flow/common.tcl
+source flow/sram_blockages.tcl
+set eco_build $::env(ECO_BUILD)
+read_db $::env(PATCH_INPUT)
+set ::clock_tree_built 1
+read_mode_sdc $::env(FUNC_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+source $::env(CONE_FILE)
+
+set congestion {}
+if {$::env(ALLOW_CONGESTION)} {
+  set congestion -allow_congestion
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Connections and places of every instance, to find the nets that change
+proc net_signatures {block} {
+  set signatures {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[$inst getOrient]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+set ::sequential [dict create]
+foreach cell [all_registers -cells] {
+  dict set ::sequential [[sta::sta_to_db_inst $cell] getName] 1
+}
+
+puts "Patch: [dict size $::sequential] registers and latches"
+
+proc is_register {inst} {
+  return [dict exists $::sequential [$inst getName]]
+}
+
+proc is_diode {inst} {
+  return [string match sg13g2_antenna* [[$inst getMaster] getName]]
+}
+
+# Changed registers, found by their names in the new synthesis
+set registers [dict create]
+foreach root $cone_roots {
+  lassign $root name pin net_name
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "changed register $name is not in $::env(PATCH_INPUT)"
+  }
+  dict set registers $name $inst
+}
+
+# Old cones
+# The combinational cells between the changed registers' data pins and the
+# registers, SRAMs and ports behind them, with the antenna diodes on their
+# nets. The sweep below may remove only these.
+set old_cone [dict create]
+set visited [dict create]
+set pending {}
+foreach root $cone_roots {
+  lassign $root name pin
+  lappend pending [[[dict get $registers $name] findITerm $pin] getNet]
+}
+while {[llength $pending] > 0} {
+  set pending [lassign $pending net]
+  if {[dict exists $visited [$net getName]]} {
+    continue
+  }
+  dict set visited [$net getName] 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[is_diode $inst]} {
+      dict set old_cone [$inst getName] 1
+    }
+    if {![$iterm isOutputSignal] || [is_register $inst] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    dict set old_cone [$inst getName] 1
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL" && ![[$input getNet] isSpecial]} {
+        lappend pending [$input getNet]
+      }
+    }
+  }
+}
+puts "Patch: the old cones hold [dict size $old_cone] cells"
+
+set before [net_signatures $block]
+set statuses [dict create]
+set base_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set statuses [$inst getName] [$inst getPlacementStatus]
+  dict set base_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# Reroute setup
+# Fill leaves no free site, so it comes out and goes in again at the end.
+remove_fillers
+set sram_blockages [add_sram_blockages]
+global_route -start_incremental
+
+# Leaf buffers
+# Each register output that feeds a new cone drives one new buffer beside
+# the register, which takes all of the cone's loads on that signal, so that
+# the 1.0 nets keep their loads and the new nets can be repaired alone.
+set nets [dict create]
+set added {}
+set index 0
+dict for {net_name leaf} $cone_leaves {
+  lassign $leaf kind name pin
+  if {$kind ne "register"} {
+    error "cone leaf $net_name is a $kind ($name): the patch joins cones to registers and SRAMs only"
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "cone leaf register $name is not in $::env(PATCH_INPUT)"
+  }
+  set source [[$inst findITerm $pin] getNet]
+  if {$source eq "NULL"} {
+    error "cone leaf $name/$pin has no net in $::env(PATCH_INPUT)"
+  }
+  set buffer [odb::dbInst_create $block [$db findMaster $::env(PATCH_LEAF_BUFFER)] eco_leaf_$index]
+  set net [odb::dbNet_create $block eco_leaf_${index}_net]
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm X] connect $net
+  lassign [center $inst] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  dict set nets $net_name $net
+  lappend added $buffer
+  incr index
+}
+
+# Cone cells and their nets
+set index 0
+dict for {name cell} $cone_cells {
+  lassign $cell master_name connections
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "cell $name of the cone has an unknown master $master_name"
+  }
+  set inst [odb::dbInst_create $block $master eco_cone_$index]
+  foreach connection $connections {
+    lassign $connection pin direction net_name
+    if {![dict exists $nets $net_name]} {
+      dict set nets $net_name [odb::dbNet_create $block eco_net_[dict size $nets]]
+    }
+    [$inst findITerm $pin] connect [dict get $nets $net_name]
+  }
+  lappend added $inst
+  incr index
+}
+
+# Data pins of the changed registers
+set old_nets {}
+foreach root $cone_roots {
+  lassign $root name pin net_name
+  set inst [dict get $registers $name]
+  set iterm [$inst findITerm $pin]
+  lappend old_nets [$iterm getNet]
+  if {![dict exists $nets $net_name]} {
+    error "register $name/$pin: net $net_name is neither a cone output nor a leaf"
+  }
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect [dict get $nets $net_name]
+  $inst setDoNotTouch $held
+}
+
+# Dead gates
+# A net left with no load but antenna diodes loses its driver and its
+# diodes, and the walk goes on through the driver's inputs.
+set removed {}
+set pending $old_nets
+while {[llength $pending] > 0} {
+  set pending [lassign $pending net]
+  set driver ""
+  set diodes {}
+  set loads 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[is_diode $inst]} {
+      lappend diodes $inst
+    } else {
+      incr loads
+    }
+  }
+  if {$loads > 0 || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  if {$driver ne "" && ([is_register $driver] || [[$driver getMaster] isBlock])} {
+    continue
+  }
+  set inputs {}
+  if {$driver ne ""} {
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+  }
+  foreach inst [concat $diodes [list $driver]] {
+    if {$inst eq ""} {
+      continue
+    }
+    set name [$inst getName]
+    if {![dict exists $old_cone $name]} {
+      error "the sweep reached $name, which is not in the old cones"
+    }
+    lappend removed $name
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+  foreach input $inputs {
+    if {[lsearch -exact $pending $input] < 0} {
+      lappend pending $input
+    }
+  }
+}
+puts "Patch: [llength $added] cells added, [llength $removed] removed"
+
+# Placement
+# A new cell starts at the mean of the cells it connects to, the new ones
+# taken at their current estimate, and legalization then moves only the
+# new cells to free sites.
+set positions [dict create]
+foreach inst $added {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    dict set positions [$inst getName] [center $inst]
+  }
+}
+for {set pass 0} {$pass < 30} {incr pass} {
+  foreach inst $added {
+    set name [$inst getName]
+    if {[string match eco_leaf_* $name]} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        set neighbour_name [$neighbour getName]
+        if {$neighbour_name eq $name} {
+          continue
+        }
+        if {[dict exists $positions $neighbour_name]} {
+          lassign [dict get $positions $neighbour_name] x y
+        } elseif {[$neighbour isPlaced]} {
+          lassign [center $neighbour] x y
+        } else {
+          continue
+        }
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+      }
+    }
+    if {$count > 0} {
+      dict set positions $name [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    }
+  }
+}
+foreach inst $added {
+  set name [$inst getName]
+  if {![dict exists $positions $name]} {
+    error "new cell $name has no placed neighbour"
+  }
+  lassign [dict get $positions $name] x y
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+proc legalize_new {block statuses} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $statuses [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+legalize_new $block $statuses
+
+# Electrical repair of the new nets
+# The 1.0 nets are held, so that only the new nets get buffers or new
+# drivers. Each new net is timed on its placement estimate.
+set held_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![string match eco_* [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+estimate_parasitics -placement
+repair_design
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+legalize_new $block $statuses
+
+# Every 1.0 cell but the removed ones keeps its master and place.
+set disturbed 0
+dict for {name cell} $base_cells {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {$now ne $cell && ![string match sg13g2_fill_* [lindex $cell 0]]} {
+    puts "Patch: $name changed from $cell to $now"
+    incr disturbed
+  }
+}
+if {$disturbed > 0} {
+  error "$disturbed cells of the input database changed master or place"
+}
+
+# Reroute
+set after [net_signatures $block]
+set changed 0
+dict for {name pins} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+    continue
+  }
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr changed
+}
+puts "Patch: $changed nets to route"
+global_route -end_incremental {*}$congestion
+set_thread_count $::env(ROUTE_THREADS)
+detailed_route -output_drc $eco_build/patch_drc.rpt -verbose 1
+set_thread_count $::env(NUM_CORES)
+
+set antenna_round 0
+while {[check_antennas] > 0 && $antenna_round < $::env(ANTENNA_ITERATIONS)} {
+  incr antenna_round
+  repair_antennas sg13g2_antennanp {*}$congestion
+  global_connect
+  set_thread_count $::env(ROUTE_THREADS)
+  detailed_route -output_drc $eco_build/patch_drc.rpt -verbose 1
+  set_thread_count $::env(NUM_CORES)
+}
+remove_sram_blockages $sram_blockages
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+# Patch record
+set record [open $eco_build/patch_cells.txt w]
+foreach name [lsort $removed] {
+  puts $record "removed $name"
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match eco_* $name] || [string match *eco_* [$inst getName]]} {
+    puts $record "added $name [[$inst getMaster] getName]"
+  }
+}
+close $record
+
+check_placement
+check_antennas -report_file $eco_build/patch_antennas.rpt
+report_design_area
+write_db $::env(PATCH_OUTPUT)
