@@ -2,7 +2,8 @@
 
 OWN_CHECK_TARGETS = own-checks own-checks-bad own-antenna-strict own-antenna-strict-bad \
                     own-scan-shift own-hold-share own-clock-tree own-utilization \
-                    own-scan-shift-bad own-hold-share-bad own-clock-tree-bad own-utilization-bad
+                    own-scan-shift-bad own-hold-share-bad own-clock-tree-bad own-utilization-bad \
+                    own-outside-distances
 
 ifeq ($(OWN_CHECKS_INNER),)
 
@@ -68,6 +69,12 @@ FINAL_GDS ?= $(BACKEND_BUILD)/final.gds
 own-antenna-strict:
 	$(call run_check,ANTENNA_GDS=$(FINAL_GDS) ANTENNA_BUILD=$(OWN_BUILD)/antenna_strict \
 	  bash scripts/antenna_strict.sh,antenna_strict)
+
+# Distances from the die edges to the pins, wires, grid, rows and macros.
+# It is a report with no limits, so it stays out of own-checks and fails
+# only when the database cannot be measured.
+own-outside-distances:
+	$(call run_check,OUTSIDE_DB=$(ECO_DB) $(OPENROAD) scripts/outside_distances.tcl,outside_distances)
 
 # A check on a bad input must fail, and for the expected reason. The
 # arguments are the command, the log name, a pattern of the expected

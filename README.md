@@ -125,6 +125,7 @@ release's records commit, and in 9 min 3 s at 8171e45. Other targets:
 | `make signoff` | every stage to the GDS and views, the supply feed points, then the whole sign-off run and the own layout checks with their bad inputs |
 | `make own-checks`, `own-checks-bad` | scan shift simulation, hold-cell share, clock skew, insertion and scan tree means, utilization; each on a bad input that must fail |
 | `make own-antenna-strict`, `own-antenna-strict-bad` | the stricter copy of the kit's antenna deck on the final GDS (about half an hour, so outside `make signoff`), and its reading of a written report over the allowance |
+| `make own-outside-distances` | the distance from each die edge to the nearest pin, signal wire, supply shape by layer, row, cell and SRAM of the final database, a report without limits |
 | `make handoff`, `handoff-chains-bad` | the hand-off set in `build/handoff/` (below), and the chain tracing on a database with one scan input open |
 | `make power-sources` | rewrite the `[power]` section of the sign-off configuration from the power grid |
 
