@@ -6,7 +6,10 @@ reviewers who had no part in it and had only those two documents. They worked
 concrete cases through it and reported only faults they could show. A second
 reading of the plan and the requirements later added cases 10 to 13. The
 changes those cases brought were reviewed again in the same way, against the
-requirements and this specification, which added cases 14 to 22. Cases 23 to 25 come from the first full runs. Each row
+requirements and this specification, which added cases 14 to 22. Cases 23 to 25 come from the first full runs. Release
+1.1's change (soft decisions negated, built as a functional ECO on release
+1.0's routed database) was reviewed in the same way against the
+requirements, the plan and the change request, which added cases 26 to 33. Each row
 gives the case, its severity, how the plan or the specification changed, and
 the run that covers it. No requirement was eased.
 
@@ -243,3 +246,83 @@ the run that covers it. No requirement was eased.
        0.068 typ, 0.050 fast), then of run signoff-release with the scan
        pads' route bias of e6dea08 (0.063 ns slow, 0.060 typ, 0.052 fast;
        runs/closure-tree-means.rst)
+   * - 26
+     - Negating the real part before the shift is a likely wrong form of
+       the change that differs from the right one only at rounding ties
+       (x = 64 at SOFT_SHIFT 0 gives 0 instead of -1) and at the most
+       negative real part (-32768 negates to itself and gives -7 instead
+       of +7). A fault that only puts back 1.0's sign does not show that
+       the bench sees those.
+     - medium
+     - The RTL negates after the rounding and the clamp, where the value
+       is within -7 to +7, so no overflow can occur. Two wrong forms were
+       tried on copies of the 1.1 RTL: negation before the shift, and the
+       one's complement of the nibble.
+     - bench on each copy: negation before the shift failed 10 of 18
+       runs (workload: soft word 49, expected bc74a696, seen bc74a697),
+       the one's complement 11 of 18 (soft word 0); sign-off's fault
+       soft_sign_1_0. The real part -32768 is not reached by any case.
+   * - 27
+     - The change equals release 1.0's quantizer fed with the complement
+       of the real part, so rewiring the 80 real-part bits it reads from Q
+       to Q_N would make 1.1 a metal-only change.
+     - medium
+     - Not possible here: every real-part register is an sg13g2_sdfrbpq_1,
+       which has no Q_N (release 1.0's netlist holds 6,127 of them and no
+       sg13g2_sdfrbp_1). The rewire would need 80 inverters or a flop
+       swap, which change the base layers too. Release 1.0 has no spare
+       cells, so release 1.1 is a change on all layers, and the release
+       notes and integration notes say so.
+     - release 1.0's final netlist
+   * - 28
+     - The cones come from the synthesis netlist without the buffering that
+       repair gave release 1.0, so a soft_shift bit would drive every
+       lane's shifter selects from one register.
+     - medium
+     - Each register output that feeds a new cone drives one new buffer
+       beside the register, and the new nets alone are repaired for slew,
+       load and fanout before routing.
+     - electrical check of release 1.1's sign-off
+   * - 29
+     - If the frozen exceptions are simply what the sweep removed, a sweep
+       that went too far (an antenna diode of an untouched net, a decap)
+       would pass the frozen check.
+     - medium
+     - The patch computes the old cones from release 1.0's database before
+       any edit and stops if the sweep reaches a cell outside them. Diodes
+       go only with their removed net. The flow places no decap cells.
+     - the patch stage's log (old cones, cells removed) and sign-off's
+       frozen and antenna checks
+   * - 30
+     - Negation keeps a nibble's lowest bit, so only 24 of the 32 decision
+       registers change function, while the plan patches 32.
+     - low
+     - All 32 take new cones on purpose: each lane's shift and rounding
+       logic is shared by its four bits, and with bit 0 left on its old
+       cone a trial sweep removed 44 old cells against 811 added.
+     - sign-off's equivalence check against the 1.1 synthesis
+   * - 31
+     - The loops have no absolute phase reference (lock at 0 or half a
+       turn), so "positive for the symbol -1" cannot hold for a stream
+       locked half a turn off.
+     - medium
+     - The specification defines the symbol as the one the loops resolved
+       and says that the FEC resolves a stream inverted by half a turn from
+       its frame alignment, in either release.
+     - specification (Derotator)
+   * - 32
+     - The decision registers capture other values in scan mode, so test
+       patterns generated from release 1.0's netlist fail on release 1.1.
+     - low
+     - The integration notes say that patterns must come from release
+       1.1's scan netlist.
+     - integration notes (Release 1.1)
+   * - 33
+     - The frozen scope does not compare the routing of untouched nets, and
+       a rerouted neighbour (a clk_smp leaf among them) can move the scan
+       tree means. Crosstalk is not analysed.
+     - low
+     - Sign-off's frozen check reports the nets rerouted, the own clock
+       check measures the tree means again on release 1.1's database, and
+       the release notes list crosstalk as not checked.
+     - frozen figures and own clock check of release 1.1's sign-off

@@ -231,3 +231,9 @@ Not checked
   has used them.
 * The RC corners. The kit's extraction rules are nominal only, so the
   maximum and minimum RC are the nominal capacitance times 1.12 and 0.88.
+* Crosstalk. The flow and sign-off time every path without signal
+  integrity (no coupling delay or noise), and the functional setup margin
+  at the slow corner is 0.066 ns (run signoff-release), so a coupling delta
+  of that size on the worst path is not covered.
+* Spare cells. Release 1.0 carries none, so any later functional fix
+  changes every layer, base layers included.

@@ -269,7 +269,10 @@ with ``COS[q] = round(127 * cos(2*pi*q/512))`` and
 decision for the symbol -1 (bit 1) and a negative one for the symbol +1
 (bit 0), and the magnitude is the confidence. A decision is therefore +k for
 the symbol -1 and -k for the symbol +1, with k from 0 to 7. -8 is never
-sent. Zero samples give 0, the weakest decision.
+sent. Zero samples give 0, the weakest decision. The symbol is the one that
+the loops resolved: a stream locked half a turn off comes out inverted in
+either release, and the FEC resolves that from its frame alignment, as
+above.
 
 The negation is release 1.1's change. Release 1.0 sent the clamped value
 itself, positive for the symbol +1. Release 1.1 negates it after the rounding

@@ -103,6 +103,10 @@ puts "Patch: the old cones hold [dict size $old_cone] cells"
 set before [net_signatures $block]
 set statuses [dict create]
 set base_cells [dict create]
+set base_nets [dict create]
+foreach net [$block getNets] {
+  dict set base_nets [$net getName] 1
+}
 foreach inst [$block getInsts] {
   dict set statuses [$inst getName] [$inst getPlacementStatus]
   dict set base_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -310,22 +314,81 @@ proc legalize_new {block statuses} {
 }
 legalize_new $block $statuses
 
-# Electrical repair of the new nets
-# The 1.0 nets are held, so that only the new nets get buffers or new
-# drivers. Each new net is timed on its placement estimate.
-set held_nets {}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && ![string match eco_* [$net getName]] && ![$net isDoNotTouch]} {
-    $net setDoNotTouch 1
-    lappend held_nets $net
+# Repair of the new cones
+# The 1.0 cells and nets are held, so that only the new cells are resized
+# and only the new nets get buffers. The cones come from a netlist of
+# unit-drive cells, and release 1.0's cones had been sized by every repair
+# of the flow: a first patch without timing repair read -8.475 ns at the
+# slow corner at sign-off (cfg_soft_shift[0] to dec_data[2]), where its
+# placement estimate had read -5.08 ns.
+proc hold_base {block statuses base_nets} {
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $statuses [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [dict exists $base_nets [$net getName]] && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  return $held
+}
+
+proc release_base {held} {
+  foreach object $held {
+    $object setDoNotTouch 0
   }
 }
+
+set held [hold_base $block $statuses $base_nets]
 estimate_parasitics -placement
 repair_design
-foreach net $held_nets {
-  $net setDoNotTouch 0
-}
+repair_timing -setup -setup_margin $::env(PATCH_SETUP_MARGIN) -skip_buffer_removal
+release_base $held
 legalize_new $block $statuses
+puts "Patch: placement estimates after repair"
+report_worst_slack -max
+
+# Nets whose pins changed lose their wires and are routed again.
+proc unroute_changed {block before} {
+  set changed 0
+  dict for {name pins} [net_signatures $block] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+      continue
+    }
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr changed
+    }
+  }
+  return $changed
+}
+
+# Global route, and setup repair on its parasitics
+# Placement estimates run a net straight across an SRAM, which the routers
+# go round, so the cones are repaired again once their nets have global
+# routes, as the routing stage does for the whole block.
+puts "Patch: wires of [unroute_changed $block $before] changed nets removed"
+global_route -end_incremental {*}$congestion
+estimate_parasitics -global_routing
+puts "Patch: global routes"
+report_worst_slack -max
+set held [hold_base $block $statuses $base_nets]
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(PATCH_SETUP_MARGIN) -skip_buffer_removal -skip_last_gasp
+release_base $held
+legalize_new $block $statuses
+puts "Patch: wires of [unroute_changed $block $before] more nets removed"
+global_route -end_incremental {*}$congestion
+estimate_parasitics -global_routing
+puts "Patch: global routes after repair"
+report_worst_slack -max
+report_worst_slack -min
 
 # Every 1.0 cell but the removed ones keeps its master and place.
 set disturbed 0
@@ -344,22 +407,7 @@ if {$disturbed > 0} {
   error "$disturbed cells of the input database changed master or place"
 }
 
-# Reroute
-set after [net_signatures $block]
-set changed 0
-dict for {name pins} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
-    continue
-  }
-  set net [$block findNet $name]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr changed
-}
-puts "Patch: $changed nets to route"
-global_route -end_incremental {*}$congestion
+# Detailed route
 set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $eco_build/patch_drc.rpt -verbose 1
 set_thread_count $::env(NUM_CORES)
@@ -385,7 +433,7 @@ foreach name [lsort $removed] {
 }
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[string match eco_* $name] || [string match *eco_* [$inst getName]]} {
+  if {![dict exists $statuses $name] && ![string match sg13g2_fill_* [[$inst getMaster] getName]]} {
     puts $record "added $name [[$inst getMaster] getName]"
   }
 }

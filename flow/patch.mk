@@ -93,7 +93,10 @@ eco-cone: $(CONE_FILE)
 # Patch of the routed database
 export PATCH_INPUT = $(BASE_DB)
 export PATCH_LEAF_BUFFER = sg13g2_buf_2
-PATCH_SETTINGS = BASE_DB PATCH_LEAF_BUFFER ROUTE_THREADS ALLOW_CONGESTION ANTENNA_ITERATIONS FILL_CELLS
+# Setup margin of the cone repairs, on placement estimates and then on
+# global routes; the flow's routing stage uses 0.1 ns on global routes.
+export PATCH_SETUP_MARGIN = 0.2
+PATCH_SETTINGS = BASE_DB PATCH_LEAF_BUFFER PATCH_SETUP_MARGIN ROUTE_THREADS ALLOW_CONGESTION ANTENNA_ITERATIONS FILL_CELLS
 $(eval $(call inputs_hash,patch,$(ECO_BUILD)/cone.inputs $(BASE_DB) $(STAGE_LIBS) flow/sram_blockages.tcl \
   flow/eco_patch.tcl $(FUNC_SDC),$(PATCH_SETTINGS)))
 
