@@ -191,6 +191,7 @@ foreach root $cone_roots {
 # A net left with no load but antenna diodes loses its driver and its
 # diodes, and the walk goes on through the driver's inputs.
 set removed {}
+set freed {}
 set pending $old_nets
 while {[llength $pending] > 0} {
   set pending [lassign $pending net]
@@ -230,6 +231,9 @@ while {[llength $pending] > 0} {
       error "the sweep reached $name, which is not in the old cones"
     }
     lappend removed $name
+    if {![is_diode $inst]} {
+      lappend freed [center $inst]
+    }
     odb::dbInst_destroy $inst
   }
   odb::dbNet_destroy $net
@@ -288,12 +292,34 @@ for {set pass 0} {$pass < 30} {incr pass} {
     }
   }
 }
+# Each cone cell then takes the nearest free place of a removed cell to its
+# estimate, so that the new cones lie where the placer had put the old
+# ones. From the estimates alone, the first patch spread the cones over
+# about 250 um between the real-part and decision registers, away from
+# the sites that the old cones had left, and read -8.475 ns at sign-off.
+set slots $freed
 foreach inst $added {
   set name [$inst getName]
   if {![dict exists $positions $name]} {
     error "new cell $name has no placed neighbour"
   }
   lassign [dict get $positions $name] x y
+  if {![string match eco_leaf_* $name] && [llength $slots] > 0} {
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach slot $slots {
+      lassign $slot slot_x slot_y
+      set distance [expr {abs($slot_x - $x) + abs($slot_y - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    lassign [lindex $slots $best] x y
+    set slots [lreplace $slots $best $best]
+  }
   set master [$inst getMaster]
   $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED

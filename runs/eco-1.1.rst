@@ -1,0 +1,76 @@
+Release 1.1 ECO: soft decisions negated on release 1.0's layout
+================================================================
+
+Release 1.1 negates every soft decision. It is built as a functional ECO on
+release 1.0's routed database: ``make eco-rtl`` applies
+``eco/soft_sign.patch`` to a copy of ``rtl/``, ``make eco-synth``
+synthesises the copy with release 1.0's settings, ``make eco-cone`` takes
+the fan-in cones of the 32 decision registers (``u_derotator.dec_data``)
+from that netlist, and ``make eco-patch`` copies them into release 1.0's
+final database, sweeps the old cones, places the new cells and reroutes
+what changed. Release 1.0 has no spare cells, so the new cells take new
+sites and the ECO changes every layer, base layers included.
+
+All runs below were made in one build folder of this session, with release
+1.0's flow and settings (4 threads, 10 for the router), not from a clean
+checkout.
+
+Base: release 1.0 rebuilt (run base-1.0)
+-----------------------------------------
+
+``make flow-final`` at 920b4f4, whose flow inputs equal those of e36300f
+but for the restructured ``flow/eco.tcl`` of 5b119d8, rebuilt release 1.0's
+final database from committed files in 2 h 31 min (14:42 to 17:13, beside
+the other work of the session). ``signoff run signoff/icecap_crx.toml`` on
+it gave:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4325 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS icecap_crx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its figures equal release 1.0's records (runs/backend-release.rst) to the
+last digit given there: setup slack +0.065552 ns and hold slack +0.051022
+ns, 64,128 logic cells and 77,824 placed cells, cell area 1,128,820 um2,
+wire 3,116,310 um with 498,915 vias, 108.35 mW, clock-pin slew 140.524 ps.
+This database is the start of the ECO and of the frozen check.
+
+First patch (run eco-first)
+---------------------------
+
+The first form of the patch repaired only slew, load and fanout on the new
+nets. The 1.1 cones held 778 cells after 903 ABC buffers were left out;
+the patch added them with 83 leaf buffers, swept 809 cells of the old
+cones (811 found before any edit), added 74 fanout buffers and rerouted
+1,021 nets. Detailed routing ended with 0 violations, and one antenna
+violation was repaired with one diode. Sign-off on it:
+
+.. code-block:: text
+
+   FAIL  slack        40 of 42 items passed, 241 s
+         fail setup/func/slow_1p08V_125C: -8.4754 ns (at least 0), u_apb_regs.u_mirror.cfg_soft_shift[0]$_DFFE_PN1P_/Q
+              to u_derotator.dec_data[2]$_DFF_PN0_/D; 32 of 12779 endpoints miss, by 220.4 ns in all
+         fail setup/func/typ_1p20V_25C: -1.9724 ns (at least 0), ...
+   FAIL  frozen       8 of 9 items passed, 565 s
+         fail listed: 1 frozen.except names that match no change: ANTENNA_64
+   PASS  equiv        6 of 6 items passed, 859 s
+   PASS  rtl          6 of 6 items passed, 1081 s
+
+All other checks that ran before the run was stopped passed (electrical,
+clocks, placement, routing, antenna, lvs, bench, gatesim, crossings,
+coverage, mutants, power, ir among them); drc, faults and record did not
+finish, since the run was stopped for the second patch.
+
+The worst path runs through 14 cells of the new cone and ten fanout
+buffers, all of unit drive (sg13g2_buf_1, nand2_1, nor2_1), with 30 to 110
+fF on each net. Release 1.0's cones had been sized by every repair of the
+flow, while the copied cones come straight from synthesis. The placement
+picture showed the second cause: the new cells sat in a spread of about
+250 um between the real-part and the decision registers, away from the
+sites that the old cones left (runs/eco_1_1_first.png).
+
+ANTENNA_64, an antenna diode on an old cone net, was removed by the sweep,
+and the patch's antenna repair gave a new diode elsewhere the same name,
+so sign-off saw no change under it. ``scripts/frozen_except.py`` now
+leaves out removed names that the final DEF still holds.
