@@ -11,6 +11,30 @@ run that signed off release 1.0 with SIGNOFF PASS, and every table names
 the run that made its figures. The hand-off set of that run is described at
 the end.
 
+Release 1.1
+-----------
+
+Release 1.1 changes one line of the interface. Each 4-bit nibble of
+soft_data is the two's complement negation of release 1.0's for the same
+input, so a decision is positive for the symbol -1 (bit 1) and negative for
+the symbol +1, from -7 to +7 (doc/interface.rst). Ports, pin order, port
+budgets, the FIFO and its handshake, the register map, throughput and
+latency are release 1.0's.
+
+The change was made as a functional ECO on release 1.0's routed database.
+Only the cells between the derotator's real-part registers and its 32
+decision registers were replaced, in the south-east of the core, and the
+nets that reach them were rerouted. Release 1.0 has no spare cells, so the
+new cells take new sites and release 1.1 changes every layer, the base
+layers included: it needs a full mask set. Outline, pins, power grid,
+TopMetal1, clock trees and the place of every other cell are release
+1.0's. The decision registers capture other values in scan mode, so test
+patterns must be generated from release 1.1's scan netlist; patterns of
+release 1.0 fail on it.
+
+The tables below keep release 1.0's figures unless they name a release 1.1
+run.
+
 Outline
 -------
 

@@ -23,7 +23,36 @@ neighbours. The clock trees of the same database are in
 
 ## Status
 
-**Release 1.0 is commit e36300f, signed off by run `signoff-release`.** That
+**Release 1.1 (soft decisions negated, positive for the symbol -1) is in
+progress and not signed off.** It is a functional ECO on release 1.0's
+routed database: the RTL change is `eco/soft_sign.patch`, which make
+applies to a copy of `rtl/`, and the patch stage copies the new cones of
+the 32 decision registers into release 1.0's database
+([runs/eco-1.1.rst](runs/eco-1.1.rst)). Release 1.0 has no spare cells, so
+release 1.1 changes every layer, base layers included. Done so far, all in
+this session's build folder and not from a clean checkout:
+
+- Release 1.1's function checks pass: bench 18 of 18 bit-exact against the
+  model's 1.1 soft words, coverage 98.3% of lines and 98.0% of branches,
+  mutants 28 of 30 and 16 of 20, and the fault that puts back 1.0's sign
+  fails the bench (doc/verification.rst).
+- Release 1.0's final database was rebuilt from committed files (run
+  `base-1.0`) and `signoff run signoff/icecap_crx.toml` on it gave SIGNOFF
+  PASS with release 1.0's figures to the last digit (setup +0.065552 ns,
+  hold +0.051022 ns, 3,116,310 um of wire, 108.35 mW).
+- The first patch (run `eco-first`) passed equiv, rtl, electrical, clocks,
+  routing, antenna, LVS and the bench, and failed setup at the slow corner
+  by 8.475 ns on the new cones; the patch stage now repairs the cones and
+  places them in the sites that the old cones left.
+
+Open for release 1.1: the patch with those changes and its sign-off; one
+`make signoff` from a clean checkout with SIGNOFF PASS, `make handoff`,
+the own checks and the strict antenna deck on its database, and its
+records. The design review of the change is in
+[doc/design_review.rst](doc/design_review.rst) (cases 26 to 33).
+
+**Release 1.0 is commit e36300f, signed off by run `signoff-release`** and
+still built and signed off by `make signoff-1.0`. That
 run is one `make signoff` in a fresh clone of the commit: it gave **SIGNOFF
 PASS** with 30 checks passing and 4 not applicable (frozen, rebuilt, levels,
 faults: the design configures none of them), and every own check passed and
@@ -34,10 +63,9 @@ empty. The record is [runs/backend-release.rst](runs/backend-release.rst);
 what was run for the release and what was left unchecked is in
 [doc/release.rst](doc/release.rst). Commits after e36300f add records,
 pictures and documents, and one restructuring of `flow/eco.tcl` (5b119d8:
-the three buffer insertions share one procedure). On the release's
-signoff-rc database the old and new procedures wrote byte-identical DEF
-files, but that commit has not been through a full `make signoff`; the
-release stays e36300f.
+the three buffer insertions share one procedure). Release 1.0's database
+rebuilt with it (run `base-1.0`, above) signed off with the release's
+figures to the last digit; the release stays e36300f.
 
 Every figure below comes from run `signoff-release` at commit e36300f, from
 sign-off's report unless the row names an own check.
@@ -104,13 +132,15 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the sign-off function checks (lock, design, bench, coverage,
-mutants), the four-state check and its deliberate failure, the FIFO read
-side's equivalence check and its deliberate failure, the flow from
-synthesis through placement with the floorplan and scan check, and the early
-sign-off on the placed database. From a clean clone with an empty HOME it
-passed (7 passed, 0 failed) in 10 min 19 s at commit c7c39ce, the
-release's records commit, and in 9 min 3 s at 8171e45. Other targets:
+It makes release 1.1's RTL copy and runs its sign-off function checks
+(lock, design, bench, coverage, mutants), release 1.0's lock, design and
+bench, the four-state check on release 1.1's RTL and its deliberate
+failure, the FIFO read side's equivalence check and its deliberate failure,
+the flow from synthesis through placement with the floorplan and scan
+check, and the early sign-off on the placed database. Before release 1.1
+it passed from a clean clone with an empty HOME (7 passed, 0 failed) in 10
+min 19 s at commit c7c39ce; its time with the release 1.1 steps is given
+in the closing records once measured. Other targets:
 
 | target | what it does |
 |---|---|
@@ -122,11 +152,15 @@ release's records commit, and in 9 min 3 s at 8171e45. Other targets:
 | `make flow-synth`, `flow-floorplan`, `flow-pdn`, `flow-place` | flow stages, each restarting when its inputs' content changes |
 | `make ci-place` | the flow through placement with its checks |
 | `make flow-cts`, `flow-route`, `flow-eco`, `flow-final`, `flow-views` | clock trees, routing, ECO, GDS and views |
-| `make signoff` | every stage to the GDS and views, the supply feed points, then the whole sign-off run and the own layout checks with their bad inputs |
+| `make eco-rtl` | release 1.1's RTL: `rtl/` copied to `build/eco/src/rtl/` with `eco/soft_sign.patch` applied, and its design description |
+| `make eco-synth`, `eco-cone`, `eco-patch`, `eco-final`, `eco-views` | release 1.1's stages on release 1.0's final database: synthesis of the patched RTL, the decision registers' cones, the patch of the routed database, GDS and views (`flow/patch.mk`) |
+| `make signoff` | release 1.1: release 1.0's stages, the ECO, the GDS and views, the supply feed points, then the whole sign-off run of `signoff/icecap_crx_1_1.toml` and the own layout checks on the ECO's database with their bad inputs |
+| `make signoff-1.0` | release 1.0 as released: every stage to the GDS and views, then `signoff/icecap_crx.toml` and the own layout checks |
+| `make bench-1.0` | release 1.0's bench |
 | `make own-checks`, `own-checks-bad` | scan shift simulation, hold-cell share, clock skew, insertion and scan tree means, utilization; each on a bad input that must fail |
 | `make own-antenna-strict`, `own-antenna-strict-bad` | the stricter copy of the kit's antenna deck on the final GDS (about half an hour, so outside `make signoff`), and its reading of a written report over the allowance |
 | `make own-outside-distances` | the distance from each die edge to the nearest pin, signal wire, supply shape by layer, row, cell and SRAM of the final database, a report without limits |
-| `make handoff`, `handoff-chains-bad` | the hand-off set in `build/handoff/` (below), and the chain tracing on a database with one scan input open |
+| `make handoff`, `handoff-chains-bad` | release 1.1's hand-off set in `build/handoff/` (below), and the chain tracing on a database with one scan input open; `handoff-1.0` and `handoff-chains-bad-1.0` do the same for release 1.0 |
 | `make power-sources` | rewrite the `[power]` section of the sign-off configuration from the power grid |
 
 ### Hand-off set
