@@ -438,21 +438,10 @@ set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $eco_build/patch_drc.rpt -verbose 1
 set_thread_count $::env(NUM_CORES)
 
-set antenna_round 0
-while {[check_antennas] > 0 && $antenna_round < $::env(ANTENNA_ITERATIONS)} {
-  incr antenna_round
-  repair_antennas sg13g2_antennanp {*}$congestion
-  global_connect
-  set_thread_count $::env(ROUTE_THREADS)
-  detailed_route -output_drc $eco_build/patch_drc.rpt -verbose 1
-  set_thread_count $::env(NUM_CORES)
-}
 remove_sram_blockages $sram_blockages
 
-filler_placement $::env(FILL_CELLS)
-global_connect
-
 # Patch record
+# Antenna diodes come later, in flow/eco_antenna.tcl, and are not listed.
 set record [open $eco_build/patch_cells.txt w]
 foreach name [lsort $removed] {
   puts $record "removed $name"
@@ -465,7 +454,4 @@ foreach inst [$block getInsts] {
 }
 close $record
 
-check_placement
-check_antennas -report_file $eco_build/patch_antennas.rpt
-report_design_area
 write_db $::env(PATCH_OUTPUT)

@@ -100,14 +100,19 @@ PATCH_SETTINGS = BASE_DB PATCH_LEAF_BUFFER PATCH_SETUP_MARGIN ROUTE_THREADS ALLO
 $(eval $(call inputs_hash,patch,$(ECO_BUILD)/cone.inputs $(BASE_DB) $(STAGE_LIBS) flow/sram_blockages.tcl \
   flow/eco_patch.tcl $(FUNC_SDC),$(PATCH_SETTINGS)))
 
-$(ECO_BUILD)/7_eco.odb: $(ECO_BUILD)/patch.inputs $(CONE_FILE)
+$(ECO_BUILD)/7_patch.odb: $(ECO_BUILD)/patch.inputs $(CONE_FILE)
 	export PATCH_OUTPUT=$@; $(call run_stage,flow/eco_patch.tcl,patch)
+
+$(eval $(call inputs_hash,antenna,$(ECO_BUILD)/patch.inputs flow/eco_antenna.tcl,))
+
+$(ECO_BUILD)/7_eco.odb: $(ECO_BUILD)/antenna.inputs $(ECO_BUILD)/7_patch.odb
+	export ANTENNA_INPUT=$(ECO_BUILD)/7_patch.odb ANTENNA_OUTPUT=$@; $(call run_stage,flow/eco_antenna.tcl,antenna)
 
 eco-patch: $(ECO_BUILD)/7_eco.odb
 
 # Final database, netlist, parasitics and GDS, by release 1.0's finishing
 # stage and streaming
-$(eval $(call inputs_hash,final,$(ECO_BUILD)/patch.inputs flow/finish.tcl flow/parasitics.tcl flow/stream.py,))
+$(eval $(call inputs_hash,final,$(ECO_BUILD)/antenna.inputs flow/finish.tcl flow/parasitics.tcl flow/stream.py,))
 
 $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.inputs $(ECO_BUILD)/7_eco.odb
 	export BACKEND_BUILD=$(ECO_BUILD); $(call run_stage,flow/finish.tcl,finish)

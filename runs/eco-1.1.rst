@@ -74,3 +74,36 @@ ANTENNA_64, an antenna diode on an old cone net, was removed by the sweep,
 and the patch's antenna repair gave a new diode elsewhere the same name,
 so sign-off saw no change under it. ``scripts/frozen_except.py`` now
 leaves out removed names that the final DEF still holds.
+
+Second and third patch (stopped)
+--------------------------------
+
+The patch stage then repaired setup on the new cones with every 1.0 cell
+and net held, first on placement estimates and then on global routes.
+With the cones placed from the estimates alone (second patch), the
+placement estimate read +0.15 ns after repair, and detailed routing stalled
+at about 40 violations over several iterations; the run was stopped. A
+trial with each cone cell moved to the nearest site freed by the old cones
+reached 0 violations in the same time, so the stage takes that placement
+(commit 44be1fe). Its figures before detailed routing, worst of the whole
+block at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup WNS (ns)
+   * - placement estimates, after repair
+     - -0.33
+   * - global routes, before repair
+     - -0.86
+   * - global routes, after repair
+     - -0.76 (hold -0.44)
+
+These are estimates over the whole block, whose 1.0 nets were not
+re-extracted, so they do not say which paths miss. The third patch (that
+placement, run by ``make eco-patch``) routed to 0 violations, and then
+stopped with signal 11 in ``repair_antennas`` (``RepairAntennas::setDiodeLoc``,
+``dbInst::getBBox``) on six antenna violations. The antenna repair and fill
+now run in a session of their own (``flow/eco_antenna.tcl``) from the
+routed database.

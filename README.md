@@ -137,10 +137,10 @@ It makes release 1.1's RTL copy and runs its sign-off function checks
 bench, the four-state check on release 1.1's RTL and its deliberate
 failure, the FIFO read side's equivalence check and its deliberate failure,
 the flow from synthesis through placement with the floorplan and scan
-check, and the early sign-off on the placed database. Before release 1.1
-it passed from a clean clone with an empty HOME (7 passed, 0 failed) in 10
-min 19 s at commit c7c39ce; its time with the release 1.1 steps is given
-in the closing records once measured. Other targets:
+check, and the early sign-off on the placed database. From a clean clone
+with an empty HOME it passed (9 passed, 0 failed) in 18 min 39 s at commit
+44be1fe, beside a place-and-route run on the same machine; before release
+1.1 it took 10 min 19 s (7 steps, c7c39ce). Other targets:
 
 | target | what it does |
 |---|---|
