@@ -299,3 +299,33 @@ um2 (for synthesis with the ABC buffers that the floorplan removes).
      - 0
      - 1,522,018
      - backend-release.rst
+   * - base-1.0 (release 1.0 rebuilt by make flow-final, then signoff run signoff/icecap_crx.toml, in this session's build folder)
+     - 920b4f4 (flow inputs of e36300f, eco.tcl of 5b119d8)
+     - full sign-off of release 1.0, SIGNOFF PASS, 30 checks pass, figures equal to signoff-release's
+     - +0.066
+     - 0
+     - +0.051 (both modes, fast)
+     - 0
+     - 0
+     - 1,522,018
+     - eco-1.1.rst
+   * - eco-first (release 1.1 patch without timing repair, on base-1.0's database)
+     - 0a54048
+     - patch routed (0 violations, 1 diode); sign-off stopped during drc: slack fails, frozen fails on one listed diode name, equiv and rtl pass
+     - -8.475
+     - 220.4 over 32 endpoints
+     - not read
+     - 0
+     - not finished
+     - not read
+     - eco-1.1.rst
+   * - eco-second and eco-third (cone repair; estimated and freed-site placement)
+     - d143590, 44be1fe
+     - second stopped in detailed routing at about 40 violations; third routed to 0 and stopped with signal 11 in repair_antennas
+     - -0.76 (global-route estimate, whole block)
+     -
+     - -0.44 (estimate)
+     -
+     -
+     -
+     - eco-1.1.rst
