@@ -1,3 +1,35 @@
+Release 1.1 (in progress)
+=========================
+
+Release 1.1 negates every soft decision, so that it is positive for the
+symbol -1 (bit 1), as the FEC now takes it. It is built as a functional ECO
+on release 1.0's routed database (runs/eco-1.1.rst): ``make signoff`` runs
+release 1.0's stages, applies ``eco/soft_sign.patch`` to a copy of the RTL,
+synthesises it, copies the new cones of the 32 decision registers into
+release 1.0's final database, and signs off with
+``signoff/icecap_crx_1_1.toml``. Release 1.0 carries no spare cells, so
+release 1.1 changes every layer, the base layers included.
+
+Release 1.1 is not signed off. Its function checks pass, release 1.0's
+rebuilt database signed off with release 1.0's figures, and the patch
+stage is still being closed: the first patch missed setup on the new cones
+by 8.475 ns at the slow corner, and the stage has since gained cone repair,
+placement in the sites that the old cones left, and an antenna session of
+its own. Open are one ``make signoff`` from a clean checkout with SIGNOFF
+PASS, ``make handoff`` on its build, the own checks and the strict antenna
+deck on its database, the outside distances on its layout, and the
+records (signoff/pending lists the sign-off items).
+
+Release 1.0 stays buildable from this checkout: ``make signoff-1.0`` runs
+its stages and ``signoff/icecap_crx.toml``, and ``make handoff-1.0`` writes
+its hand-off set. Two files that it reads changed after e36300f without
+changing what it checks. The sign-off configuration's common part (modes,
+macros, scan, crossings, supply feed points) moved into
+``signoff/icecap_crx_common.toml``, which both releases include, and the
+testbench reads the expected soft words from the folder that the define
+SOFT_CASES names, by default ``tests/cases`` as before (release 1.0's
+bench: 18 of 18, in CI and in run base-1.0).
+
 Release 1.0
 ===========
 
