@@ -107,3 +107,67 @@ stopped with signal 11 in ``repair_antennas`` (``RepairAntennas::setDiodeLoc``,
 ``dbInst::getBBox``) on six antenna violations. The antenna repair and fill
 now run in a session of their own (``flow/eco_antenna.tcl``) from the
 routed database.
+
+Fourth patch (run eco-fourth)
+-----------------------------
+
+``make eco-patch`` at 45c881f routed the patch to 0 violations
+(``7_patch.odb``), and the antenna session then stopped with the same
+signal 11 in ``repair_antennas`` (``RepairAntennas::setDiodeLoc``,
+``dbInst::getBBox``) on six antenna violations. The crash therefore follows
+the database, not the session, and the patch stage writes no ``7_eco.odb``
+yet. The cells now lie in the sites of the old cones
+(runs/eco_1_1_patch.png): 808 cells removed, 1,134 added with the repair
+buffers.
+
+Sign-off's timing checks were run on the routed ``7_patch.odb`` (without
+fill or antenna repair) through a scratch configuration with
+``--only slack,electrical,clocks``:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 155 s
+   OPEN  slack        41 of 42 items passed, 155 s
+         fail setup/func/slow_1p08V_125C: -1.68 ns (at least 0), u_apb_regs.u_mirror.cfg_soft_shift[0]$_DFFE_PN1P_/Q
+              to u_derotator.dec_data[7]$_DFF_PN0_/D; 32 of 12779 endpoints miss, by 33.63 ns in all
+   PASS  clocks       16 of 16 items passed, 346 s
+   figures: period_ns=7.272 setup_slack_ns=-1.68 hold_slack_ns=0.051022
+
+.. list-table:: Worst setup at the slow corner, func mode (sign-off's extraction)
+   :header-rows: 1
+
+   * - run
+     - setup WNS
+     - TNS
+     - endpoints missing
+     - worst hold
+   * - base-1.0
+     - +0.066
+     - 0
+     - 0
+     - +0.051
+   * - eco-first
+     - -8.475
+     - -220.4
+     - 32
+     - not read
+   * - eco-fourth (7_patch.odb)
+     - -1.680
+     - -33.63
+     - 32
+     - +0.051
+
+The typical and fast corners and scan mode now meet setup. The worst path
+still runs through unit-drive cone cells on long nets: an sg13g2_o21ai_1
+drives 124 fF with a 1.86 ns slew, and the next three cells drive 53 to
+69 fF. The nearest-site placement takes the cells in the order of the
+netlist, so that connected cells land in either of the two clusters that
+the old cones left, about 300 um apart. The global-route repair did not
+size these cells up, because its estimates read the block's worst at
+-0.76 ns (hold -0.44 ns) against the extraction's -1.68 (+0.051).
+
+Next, in this order: take the freed sites lane by lane (each lane's cells
+into the cluster nearest its real-part registers), size the cone cells on
+sign-off's extraction in a round after routing, as the flow's last ECO
+round does, and insert the antenna diodes for the six nets by hand beside
+their gates if ``repair_antennas`` still stops. None of these was run.

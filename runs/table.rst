@@ -329,3 +329,13 @@ um2 (for synthesis with the ABC buffers that the floorplan removes).
      -
      -
      - eco-1.1.rst
+   * - eco-fourth (cone repair and freed-site placement; timing checks on the routed patch before antenna repair)
+     - 45c881f
+     - patch routed (0 violations); antenna session stopped with signal 11 in repair_antennas; slack, electrical, clocks run on 7_patch.odb
+     - -1.680
+     - -33.63
+     - +0.051
+     - 0
+     - not run
+     - not read
+     - eco-1.1.rst
