@@ -13,9 +13,10 @@ release 1.1 changes every layer, the base layers included.
 Release 1.1 is not signed off. Its function checks pass, release 1.0's
 rebuilt database signed off with release 1.0's figures, and the patch
 stage is still being closed: the first patch missed setup on the new cones
-by 8.475 ns at the slow corner, and the stage has since gained cone repair,
-placement in the sites that the old cones left, and an antenna session of
-its own. Open are one ``make signoff`` from a clean checkout with SIGNOFF
+by 8.475 ns at the slow corner, and with cone repair and placement in the
+sites that the old cones left the latest misses by 1.680 ns, while its
+antenna repair stops with signal 11 in OpenROAD's ``repair_antennas``
+(runs/eco-1.1.rst). Open are one ``make signoff`` from a clean checkout with SIGNOFF
 PASS, ``make handoff`` on its build, the own checks and the strict antenna
 deck on its database, the outside distances on its layout, and the
 records (signoff/pending lists the sign-off items).

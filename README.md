@@ -42,13 +42,20 @@ this session's build folder and not from a clean checkout:
   hold +0.051022 ns, 3,116,310 um of wire, 108.35 mW).
 - The first patch (run `eco-first`) passed equiv, rtl, electrical, clocks,
   routing, antenna, LVS and the bench, and failed setup at the slow corner
-  by 8.475 ns on the new cones; the patch stage now repairs the cones and
-  places them in the sites that the old cones left.
+  by 8.475 ns on the new cones.
+- The patch stage now repairs the cones and places them in the sites that
+  the old cones left. Its latest patch (run `eco-fourth`) routes to 0
+  violations, and sign-off's timing checks on it read setup -1.680 ns at
+  the slow corner on the 32 decision registers (every other mode and corner
+  met), hold +0.051 ns, electrical and clocks passing.
 
-Open for release 1.1: the patch with those changes and its sign-off; one
-`make signoff` from a clean checkout with SIGNOFF PASS, `make handoff`,
-the own checks and the strict antenna deck on its database, and its
-records. The design review of the change is in
+Open for release 1.1, so `make signoff` does not finish yet: the patch's
+antenna repair stops with signal 11 in OpenROAD's `repair_antennas`, and
+the cones still miss setup at the slow corner (runs/eco-1.1.rst gives the
+cause and the next steps). Then one `make signoff` from a clean checkout
+with SIGNOFF PASS, `make handoff`, the own checks and the strict antenna
+deck on its database, the outside distances on its layout, and its
+records. signoff/pending lists release 1.1's slack, frozen and record. The design review of the change is in
 [doc/design_review.rst](doc/design_review.rst) (cases 26 to 33).
 
 **Release 1.0 is commit e36300f, signed off by run `signoff-release`** and
