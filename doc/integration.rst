@@ -23,12 +23,14 @@ latency are release 1.0's.
 
 The change was made as a functional ECO on release 1.0's routed database.
 Only the cells between the derotator's real-part registers and its 32
-decision registers were replaced, in the south-east of the core, and the
-nets that reach them were rerouted. Release 1.0 has no spare cells, so the
+decision registers are replaced, in the east of the core below the bank
+SRAMs, and the nets that reach them are rerouted. Release 1.0 has no spare cells, so the
 new cells take new sites and release 1.1 changes every layer, the base
 layers included: it needs a full mask set. Outline, pins, power grid,
-TopMetal1, clock trees and the place of every other cell are release
-1.0's. The decision registers capture other values in scan mode, so test
+TopMetal1, clock trees and the place of every other cell are to stay
+release 1.0's, which sign-off's frozen check confirms on the finished
+patch. Release 1.1 is not signed off yet (doc/release.rst), so no hand-off
+set of it exists and its outside distances have not been measured. The decision registers capture other values in scan mode, so test
 patterns must be generated from release 1.1's scan netlist; patterns of
 release 1.0 fail on it.
 
