@@ -292,8 +292,8 @@ the run that covers it. No requirement was eased.
        any edit and stops if the sweep reaches a cell outside them. Diodes
        go only with their removed net. The flow places no decap cells.
      - the patch stage's log (811 cells in the old cones, 809 removed) and
-       the frozen check of run eco-first, whose only miss was a diode name
-       that the antenna repair took again (now left out of the list)
+       the frozen check of run eco-fifth (808 listed cells, every name
+       matched; the removed diode is not counted by the check)
    * - 30
      - Negation keeps a nibble's lowest bit, so only 24 of the 32 decision
        registers change function, while the plan patches 32.

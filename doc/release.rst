@@ -14,9 +14,9 @@ Release 1.1 is not signed off. Its function checks pass, release 1.0's
 rebuilt database signed off with release 1.0's figures, and the patch
 stage is still being closed: the first patch missed setup on the new cones
 by 8.475 ns at the slow corner, and with cone repair and placement in the
-sites that the old cones left the latest misses by 1.680 ns, while its
-antenna repair stops with signal 11 in OpenROAD's ``repair_antennas``
-(runs/eco-1.1.rst). Open are one ``make signoff`` from a clean checkout with SIGNOFF
+sites that the old cones left the latest misses by 1.680 ns (run
+eco-fifth, whose frozen, placement, routing, antenna, electrical and clocks
+checks pass; runs/eco-1.1.rst). Open are one ``make signoff`` from a clean checkout with SIGNOFF
 PASS, ``make handoff`` on its build, the own checks and the strict antenna
 deck on its database, the outside distances on its layout, and the
 records (signoff/pending lists the sign-off items).

@@ -166,8 +166,37 @@ the old cones left, about 300 um apart. The global-route repair did not
 size these cells up, because its estimates read the block's worst at
 -0.76 ns (hold -0.44 ns) against the extraction's -1.68 (+0.051).
 
+Fifth patch (run eco-fifth)
+---------------------------
+
+``flow/eco_antenna.tcl`` now places the diodes itself: one beside the gate
+of each net that check_antennas reports, legalized with every other cell
+held. ``make eco-final`` at that commit (cf5b7e9) ran only that stage
+and the finishing stage on eco-fourth's routed patch, whose inputs had not
+changed: 7 diodes on the 6 nets, detailed routing 19, 5, 1, then 0
+violations, and check_antennas 0. Sign-off on the final database, with the
+except list written by ``scripts/frozen_except.py`` (808 cells; the one
+removed diode is left out, since the frozen check does not count diodes):
+
+.. code-block:: text
+
+   PASS  placement    3 of 3 items passed, 38 s
+   PASS  antenna      1 of 1 items passed, 97 s
+   PASS  electrical   19 of 19 items passed, 124 s
+   OPEN  slack        41 of 42 items passed, 124 s
+         fail setup/func/slow_1p08V_125C: -1.68 ns (at least 0), ... 32 of 12779 endpoints miss, by 33.64 ns in all
+   PASS  clocks       16 of 16 items passed, 298 s
+   PASS  routing      6 of 6 items passed, 441 s
+   frozen: ports, pins, pin_order, outline, clock_tree, placement,
+           layer/TopMetal1, layer/TopVia1: 0 changes each; listed: every name matches
+   figures: cells_added=1134 cells_removed=808 cells_resized=0 cells_moved=0 nets_rerouted=2117
+
+equiv, rtl, drc, lvs, power, ir and the function checks were not run on
+this database (equiv and rtl passed on eco-first, whose cones are the same
+netlist), nor the own checks, the strict antenna deck or the outside
+distances.
+
 Next, in this order: take the freed sites lane by lane (each lane's cells
-into the cluster nearest its real-part registers), size the cone cells on
-sign-off's extraction in a round after routing, as the flow's last ECO
-round does, and insert the antenna diodes for the six nets by hand beside
-their gates if ``repair_antennas`` still stops. None of these was run.
+into the cluster nearest its real-part registers), and size the cone cells
+on sign-off's extraction in a round after routing, as the flow's last ECO
+round does. Neither was run.

@@ -339,3 +339,13 @@ um2 (for synthesis with the ABC buffers that the floorplan removes).
      - not run
      - not read
      - eco-1.1.rst
+   * - eco-fifth (eco-fourth's routed patch with the own diode stage; sign-off's layout and timing checks)
+     - cf5b7e9
+     - final database and GDS; placement, antenna, electrical, clocks, routing and frozen pass; slack open
+     - -1.680
+     - -33.64
+     - +0.051
+     - 0
+     - not run
+     - 1,527,141 (design area)
+     - eco-1.1.rst

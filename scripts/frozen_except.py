@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 """Writes the removed cells of the ECO's patch record into the except list of
 release 1.1's [frozen] table, which must be the configuration's last table.
-A removed antenna diode's name can come back on a diode that the patch's
-antenna repair adds elsewhere, and sign-off then sees no change under that
-name, so names that the final DEF still holds are left out."""
+Sign-off's frozen check does not count antenna diodes, and fails on a listed
+name that matches no change, so removed diodes (by their master in the start
+DEF) are left out."""
 
 import argparse
 import json
@@ -15,20 +15,21 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("record", type=pathlib.Path, help="patch record (build/eco/patch_cells.txt)")
     parser.add_argument("config", type=pathlib.Path, help="release 1.1's sign-off configuration")
-    parser.add_argument("--final-def", type=pathlib.Path, required=True, help="the ECO's final DEF")
+    parser.add_argument("--start-def", type=pathlib.Path, required=True, help="the start database's DEF")
     args = parser.parse_args()
 
-    final = set()
+    masters = {}
     in_components = False
-    for line in args.final_def.read_text().splitlines():
+    for line in args.start_def.read_text().splitlines():
         if line.startswith("COMPONENTS"):
             in_components = True
         elif line.startswith("END COMPONENTS"):
             break
         elif in_components and line.lstrip().startswith("- "):
-            final.add(line.split()[1].replace("\\", ""))
-    if not final:
-        sys.exit(f"{args.final_def}: no component read")
+            words = line.split()
+            masters[words[1].replace("\\", "")] = words[2]
+    if not masters:
+        sys.exit(f"{args.start_def}: no component read")
 
     removed = []
     for line in args.record.read_text().splitlines():
@@ -39,10 +40,13 @@ def main():
             sys.exit(f"{args.record}: unread line {line!r}")
     if not removed:
         sys.exit(f"{args.record}: no removed cell")
-    reused = sorted(name for name in removed if name in final)
-    removed = [name for name in removed if name not in final]
-    for name in reused:
-        print(f"{name}: removed, and its name taken again by a new cell")
+    missing = [name for name in removed if name not in masters]
+    if missing:
+        sys.exit(f"{args.start_def}: removed cells missing: {' '.join(missing[:5])}")
+    diodes = sorted(name for name in removed if masters[name].startswith("sg13g2_antenna"))
+    removed = [name for name in removed if name not in diodes]
+    for name in diodes:
+        print(f"{name}: a removed antenna diode, which the frozen check does not count")
 
     text = args.config.read_text()
     head, marker, tail = text.rpartition("\n[frozen]\n")

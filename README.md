@@ -43,19 +43,22 @@ this session's build folder and not from a clean checkout:
 - The first patch (run `eco-first`) passed equiv, rtl, electrical, clocks,
   routing, antenna, LVS and the bench, and failed setup at the slow corner
   by 8.475 ns on the new cones.
-- The patch stage now repairs the cones and places them in the sites that
-  the old cones left. Its latest patch (run `eco-fourth`) routes to 0
-  violations, and sign-off's timing checks on it read setup -1.680 ns at
-  the slow corner on the 32 decision registers (every other mode and corner
-  met), hold +0.051 ns, electrical and clocks passing.
+- The patch stage now repairs the cones, places them in the sites that the
+  old cones left, and puts its own antenna diodes in (OpenROAD's
+  `repair_antennas` stops with signal 11 on this database). Its latest
+  database (run `eco-fifth`, commit cf5b7e9) passes sign-off's frozen
+  check (ports, pins, pin order, outline, clock trees, placement,
+  TopMetal1 and TopVia1 unchanged; 1,134 cells added, 808 removed, 0
+  moved, 2,117 nets rerouted), placement, routing, antenna, electrical and
+  clocks. Setup misses by 1.680 ns at the slow corner on the 32 decision
+  registers (every other mode and corner met), and hold is +0.051 ns.
 
-Open for release 1.1, so `make signoff` does not finish yet: the patch's
-antenna repair stops with signal 11 in OpenROAD's `repair_antennas`, and
-the cones still miss setup at the slow corner (runs/eco-1.1.rst gives the
-cause and the next steps). Then one `make signoff` from a clean checkout
-with SIGNOFF PASS, `make handoff`, the own checks and the strict antenna
-deck on its database, the outside distances on its layout, and its
-records. signoff/pending lists release 1.1's slack, frozen and record. The design review of the change is in
+Open for release 1.1: setup at the slow corner on the cones
+(runs/eco-1.1.rst gives the cause and the next steps), then one `make
+signoff` from a clean checkout with SIGNOFF PASS, `make handoff`, the own
+checks and the strict antenna deck on its database, the outside distances
+on its layout, and its records. signoff/pending lists release 1.1's slack
+and record. The design review of the change is in
 [doc/design_review.rst](doc/design_review.rst) (cases 26 to 33).
 
 **Release 1.0 is commit e36300f, signed off by run `signoff-release`** and
