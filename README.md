@@ -19,7 +19,10 @@ unit, the six bank SRAMs under the north edge, the FIFO SRAM in the
 south-east, and the pins by group on the south, north and east edges. Logic
 cells without a hierarchical name take the unit of their nearest named
 neighbours. The clock trees of the same database are in
-[runs/clock_trees.png](runs/clock_trees.png).
+[runs/clock_trees.png](runs/clock_trees.png). Release 1.1's patch, where its cells stand against
+the old cones that it removed, is in
+[runs/eco_1_1_patch.png](runs/eco_1_1_patch.png) (run `eco-fourth`'s
+routed patch, before its seven antenna diodes).
 
 ## Status
 
