@@ -113,7 +113,8 @@ foreach inst [$block getInsts] {
 }
 
 # Reroute setup
-# Fill leaves no free site, so it comes out and goes in again at the end.
+# Fill leaves no free site, so it comes out here and goes in again in
+# flow/eco_antenna.tcl.
 remove_fillers
 set sram_blockages [add_sram_blockages]
 global_route -start_incremental

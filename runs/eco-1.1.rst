@@ -71,9 +71,11 @@ picture showed the second cause: the new cells sat in a spread of about
 sites that the old cones left (runs/eco_1_1_first.png).
 
 ANTENNA_64, an antenna diode on an old cone net, was removed by the sweep,
-and the patch's antenna repair gave a new diode elsewhere the same name,
-so sign-off saw no change under it. ``scripts/frozen_except.py`` now
-leaves out removed names that the final DEF still holds.
+and sign-off saw no change under its name. The patch's antenna repair had
+given a new diode elsewhere the same name, which first looked like the
+cause; run eco-fifth, where no name was taken again, showed the same miss,
+so the frozen check does not count diodes at all, and
+``scripts/frozen_except.py`` leaves removed diodes out of the list.
 
 Second and third patch (stopped)
 --------------------------------

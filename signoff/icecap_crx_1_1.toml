@@ -22,7 +22,7 @@ fails = "bench"
 start = "$flow_build/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["TopMetal1", "TopVia1"]
-reason = "release 1.1 changes only the derotator's soft-decision logic, patched into release 1.0's routed database; the cells under except are the decision registers' old fan-in cones and their antenna diodes, which the patch removes once the new cones drive the registers"
+reason = "release 1.1 changes only the derotator's soft-decision logic, patched into release 1.0's routed database; the cells under except are the decision registers' old fan-in cones, which the patch removes once the new cones drive the registers; a removed antenna diode is not counted by the check and is not listed"
 # written by scripts/frozen_except.py from the patch record
 except = [
   "_170663_",
