@@ -100,6 +100,70 @@ while {[llength $pending] > 0} {
 }
 puts "Patch: the old cones hold [dict size $old_cone] cells"
 
+# Registers that each old cone cell feeds, from a walk of its own for each
+# changed register. The new cone cells take the sites of old cells that fed
+# the same registers (below).
+set old_roots [dict create]
+set index 0
+foreach root $cone_roots {
+  lassign $root name pin
+  set pending [list [[[dict get $registers $name] findITerm $pin] getNet]]
+  set visited [dict create]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    if {[dict exists $visited [$net getName]]} {
+      continue
+    }
+    dict set visited [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] || [is_register $inst] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      dict set old_roots [$inst getName] $index 1
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL" && ![[$input getNet] isSpecial]} {
+          lappend pending [$input getNet]
+        }
+      }
+    }
+  }
+  incr index
+}
+
+# The same for the new cone cells, from the cone netlist
+set cone_drivers [dict create]
+dict for {name cell} $cone_cells {
+  foreach connection [lindex $cell 1] {
+    lassign $connection pin direction net_name
+    if {$direction eq "out"} {
+      dict set cone_drivers $net_name $name
+    }
+  }
+}
+set new_roots [dict create]
+set index 0
+foreach root $cone_roots {
+  set pending [list [lindex $root 2]]
+  set visited [dict create]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net_name]
+    if {[dict exists $visited $net_name] || ![dict exists $cone_drivers $net_name]} {
+      continue
+    }
+    dict set visited $net_name 1
+    set cell_name [dict get $cone_drivers $net_name]
+    dict set new_roots $cell_name $index 1
+    foreach connection [lindex [dict get $cone_cells $cell_name] 1] {
+      lassign $connection pin direction input
+      if {$direction eq "in"} {
+        lappend pending $input
+      }
+    }
+  }
+  incr index
+}
+
 set before [net_signatures $block]
 set statuses [dict create]
 set base_cells [dict create]
@@ -153,6 +217,7 @@ dict for {net_name leaf} $cone_leaves {
 
 # Cone cells and their nets
 set index 0
+set cell_roots [dict create]
 dict for {name cell} $cone_cells {
   lassign $cell master_name connections
   set master [$db findMaster $master_name]
@@ -160,6 +225,11 @@ dict for {name cell} $cone_cells {
     error "cell $name of the cone has an unknown master $master_name"
   }
   set inst [odb::dbInst_create $block $master eco_cone_$index]
+  set roots {}
+  if {[dict exists $new_roots $name]} {
+    set roots [dict keys [dict get $new_roots $name]]
+  }
+  dict set cell_roots eco_cone_$index $roots
   foreach connection $connections {
     lassign $connection pin direction net_name
     if {![dict exists $nets $net_name]} {
@@ -233,7 +303,11 @@ while {[llength $pending] > 0} {
     }
     lappend removed $name
     if {![is_diode $inst]} {
-      lappend freed [center $inst]
+      set roots {}
+      if {[dict exists $old_roots $name]} {
+        set roots [dict keys [dict get $old_roots $name]]
+      }
+      lappend freed [concat [center $inst] [list $roots]]
     }
     odb::dbInst_destroy $inst
   }
@@ -293,31 +367,73 @@ for {set pass 0} {$pass < 30} {incr pass} {
     }
   }
 }
-# Each cone cell then takes the nearest free place of a removed cell to its
-# estimate, so that the new cones lie where the placer had put the old
-# ones. From the estimates alone, the first patch spread the cones over
-# about 250 um between the real-part and decision registers, away from
-# the sites that the old cones had left, and read -8.475 ns at sign-off.
+# Each cone cell then takes a free place of a removed cell that fed the
+# same registers, the nearest to its estimate, so that the new cones lie
+# where the placer had put the old ones, lane by lane. From the estimates
+# alone, the first patch spread the cones over about 250 um between the
+# real-part and decision registers, away from the sites that the old cones
+# had left, and read -8.475 ns at sign-off. Taking the nearest free place
+# of any removed cell, in the order of the netlist (run eco-fourth), split
+# connected cells between the old cones' clusters, about 300 um apart, and
+# read -1.680 ns. Cells that feed fewer registers choose first; a site
+# whose old cell fed at least half of the same registers comes before one
+# that shares some, and that before any other.
+# 0: the two sets of registers share at least half of their union, 1: they
+# share some, 2: none
+proc root_class {a b} {
+  set common 0
+  foreach item $a {
+    if {[lsearch -exact -integer $b $item] >= 0} {
+      incr common
+    }
+  }
+  set union [expr {[llength $a] + [llength $b] - $common}]
+  if {$common > 0 && 2 * $common >= $union} {
+    return 0
+  } elseif {$common > 0} {
+    return 1
+  }
+  return 2
+}
 set slots $freed
+set order {}
 foreach inst $added {
   set name [$inst getName]
   if {![dict exists $positions $name]} {
     error "new cell $name has no placed neighbour"
   }
+  set roots {}
+  if {[dict exists $cell_roots $name]} {
+    set roots [dict get $cell_roots $name]
+  }
+  lappend order [list $inst [llength $roots] $roots]
+}
+set classes [dict create]
+array set class_count {0 0 1 0 2 0}
+foreach entry [lsort -integer -index 1 $order] {
+  lassign $entry inst count roots
+  set name [$inst getName]
   lassign [dict get $positions $name] x y
   if {![string match eco_leaf_* $name] && [llength $slots] > 0} {
-    set best 0
-    set best_distance -1
+    set best -1
+    set best_key {}
     set index 0
     foreach slot $slots {
-      lassign $slot slot_x slot_y
+      lassign $slot slot_x slot_y slot_roots
       set distance [expr {abs($slot_x - $x) + abs($slot_y - $y)}]
-      if {$best_distance < 0 || $distance < $best_distance} {
+      set pair $roots|$slot_roots
+      if {![dict exists $classes $pair]} {
+        dict set classes $pair [root_class $roots $slot_roots]
+      }
+      set key [list [dict get $classes $pair] $distance]
+      if {$best < 0 || [lindex $key 0] < [lindex $best_key 0]
+          || ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
         set best $index
-        set best_distance $distance
+        set best_key $key
       }
       incr index
     }
+    incr class_count([lindex $best_key 0])
     lassign [lindex $slots $best] x y
     set slots [lreplace $slots $best $best]
   }
@@ -325,6 +441,8 @@ foreach inst $added {
   $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED
 }
+puts "Patch: cone cells on sites of old cells with the same registers\
+  (at least half in common) $class_count(0), with some in common $class_count(1), other $class_count(2)"
 
 proc legalize_new {block statuses} {
   set locked {}

@@ -103,10 +103,24 @@ $(eval $(call inputs_hash,patch,$(ECO_BUILD)/cone.inputs $(BASE_DB) $(STAGE_LIBS
 $(ECO_BUILD)/7_patch.odb: $(ECO_BUILD)/patch.inputs $(CONE_FILE)
 	export PATCH_OUTPUT=$@; $(call run_stage,flow/eco_patch.tcl,patch)
 
-$(eval $(call inputs_hash,antenna,$(ECO_BUILD)/patch.inputs flow/eco_antenna.tcl,))
+# Sizing round on the extraction of the routed patch
+# Setup margin of the round: it times its resized cells on the extraction
+# of their old wires, which legalization and routing then change a little.
+export ROUND_SETUP_MARGIN = 0.1
+ROUND_SETTINGS = ROUND_SETUP_MARGIN ROUTE_THREADS ALLOW_CONGESTION
+$(eval $(call inputs_hash,round,$(ECO_BUILD)/patch.inputs $(STAGE_LIBS) flow/parasitics.tcl flow/eco_extract.tcl \
+  flow/eco_round.tcl,$(ROUND_SETTINGS)))
 
-$(ECO_BUILD)/7_eco.odb: $(ECO_BUILD)/antenna.inputs $(ECO_BUILD)/7_patch.odb
-	export ANTENNA_INPUT=$(ECO_BUILD)/7_patch.odb ANTENNA_OUTPUT=$@; $(call run_stage,flow/eco_antenna.tcl,antenna)
+$(ECO_BUILD)/7_round.odb: $(ECO_BUILD)/round.inputs $(ECO_BUILD)/7_patch.odb
+	export ROUND_INPUT=$(ECO_BUILD)/7_patch.odb ROUND_SPEF=$(ECO_BUILD)/patch.spef; \
+	  $(call run_stage,flow/eco_extract.tcl,extract)
+	export ROUND_INPUT=$(ECO_BUILD)/7_patch.odb ROUND_SPEF=$(ECO_BUILD)/patch.spef ROUND_OUTPUT=$@ \
+	  PATCH_RECORD=$(ECO_BUILD)/patch_cells.txt; $(call run_stage,flow/eco_round.tcl,round)
+
+$(eval $(call inputs_hash,antenna,$(ECO_BUILD)/round.inputs flow/eco_antenna.tcl,))
+
+$(ECO_BUILD)/7_eco.odb: $(ECO_BUILD)/antenna.inputs $(ECO_BUILD)/7_round.odb
+	export ANTENNA_INPUT=$(ECO_BUILD)/7_round.odb ANTENNA_OUTPUT=$@; $(call run_stage,flow/eco_antenna.tcl,antenna)
 
 eco-patch: $(ECO_BUILD)/7_eco.odb
 
