@@ -282,7 +282,7 @@ the run that covers it. No requirement was eased.
      - Each register output that feeds a new cone drives one new buffer
        beside the register, and the new nets alone are repaired for slew,
        load and fanout before routing.
-     - electrical check of runs eco-first and eco-fourth (19 of 19 items)
+     - electrical check of runs eco-first, eco-fourth and eco-sixth (19 of 19 items)
    * - 29
      - If the frozen exceptions are simply what the sweep removed, a sweep
        that went too far (an antenna diode of an untouched net, a decap)
@@ -292,8 +292,9 @@ the run that covers it. No requirement was eased.
        any edit and stops if the sweep reaches a cell outside them. Diodes
        go only with their removed net. The flow places no decap cells.
      - the patch stage's log (811 cells in the old cones, 809 removed) and
-       the frozen check of run eco-fifth (808 listed cells, every name
-       matched; the removed diode is not counted by the check)
+       the frozen checks of runs eco-fifth and eco-sixth (808 listed
+       cells, every name matched; the removed diode is not counted by the
+       check)
    * - 30
      - Negation keeps a nibble's lowest bit, so only 24 of the 32 decision
        registers change function, while the plan patches 32.
@@ -301,8 +302,8 @@ the run that covers it. No requirement was eased.
      - All 32 take new cones on purpose: each lane's shift and rounding
        logic is shared by its four bits, and with bit 0 left on its old
        cone a trial sweep removed 44 old cells against 811 added.
-     - sign-off's equivalence check against the 1.1 synthesis (run
-       eco-first, 6 of 6 items)
+     - sign-off's equivalence check against the 1.1 synthesis (runs
+       eco-first and eco-sixth, 6 of 6 items)
    * - 31
      - The loops have no absolute phase reference (lock at 0 or half a
        turn), so "positive for the symbol -1" cannot hold for a stream
@@ -327,5 +328,8 @@ the run that covers it. No requirement was eased.
      - Sign-off's frozen check reports the nets rerouted, the own clock
        check measures the tree means again on release 1.1's database, and
        the release notes list crosstalk as not checked.
-     - not yet run: frozen figures and own clock check of release 1.1's
-       sign-off
+     - run eco-sixth (runs/eco-1.1.rst): frozen check 9 of 9, 1,958 nets
+       rerouted, clock_tree 0 changes; own clock check on release 1.1's
+       database, scan tree means 0.063 ns slow, 0.060 typical, 0.052 fast
+       (release 1.0: the same); crosstalk stays in the release notes' Not
+       checked

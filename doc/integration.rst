@@ -24,15 +24,27 @@ latency are release 1.0's.
 The change was made as a functional ECO on release 1.0's routed database.
 Only the cells between the derotator's real-part registers and its 32
 decision registers are replaced, in the east of the core below the bank
-SRAMs, and the nets that reach them are rerouted. Release 1.0 has no spare cells, so the
-new cells take new sites and release 1.1 changes every layer, the base
-layers included: it needs a full mask set. Outline, pins, power grid,
-TopMetal1, clock trees and the place of every other cell are to stay
-release 1.0's, which sign-off's frozen check confirms on the finished
-patch. Release 1.1 is not signed off yet (doc/release.rst), so no hand-off
-set of it exists and its outside distances have not been measured. The decision registers capture other values in scan mode, so test
-patterns must be generated from release 1.1's scan netlist; patterns of
-release 1.0 fail on it.
+SRAMs, and the nets that reach them are rerouted: 808 cells removed,
+1,010 added, 0 resized or moved, 1,958 nets rerouted (sign-off's frozen
+figures, run eco-sixth, runs/eco-1.1.rst). Release 1.0 has no spare
+cells, so the new cells take new sites and release 1.1 changes every
+layer, the base layers included: it needs a full mask set. Sign-off's
+frozen check found ports, pins, pin order, outline, clock trees, the place
+and master of every other cell, TopMetal1 and TopVia1 unchanged from
+release 1.0's database. The signal routing below TopMetal1 is not
+compared: wires of untouched nets may have moved where the router passed
+the patch's nets. The decision registers capture other values in scan
+mode, so test patterns must be generated from release 1.1's scan netlist;
+patterns of release 1.0 fail on it.
+
+Release 1.1's hand-off set, timing views and SPEF replace release 1.0's
+as a whole. Its figures that differ from release 1.0's: functional setup
+slack +0.064 ns at the slow corner (release 1.0: +0.066), +1.664 typical,
++2.544 fast; hold unchanged (+0.167, +0.094, +0.051 ns); 1,131,382 um2 of
+standard cells (60.4% of the core with the SRAMs); 108.48 mW in the
+workload at the typical corner (run eco-sixth). The outside distances
+below were measured again on release 1.1's final database and equal
+release 1.0's.
 
 The tables below keep release 1.0's figures unless they name a release 1.1
 run.
@@ -69,13 +81,17 @@ no shapes of ours, but it is not meant as a routing channel. TopMetal2 over
 the block belongs to the chip.
 
 The block asks for no halo of its own around the outline. Inside it, only the
-pins and the wires that reach them come within about 2.8 um of the edge, the
-supply straps stop 3.15 um short of the south and north edges, and the
-Metal1 rails stop at the core (measured on the final layout of run
-``signoff-make``, whose floorplan, pins and grid are those of the release;
-not measured again on the release layout). We have not run DRC with
-anything abutted, so the chip's halo and
-its spacing to the south-edge neighbours are the chip team's to check.
+pins and the wires that reach them come within 3.15 um of the edge: pins
+touch the south, north and east edges, their wires start 0.32 um (south,
+north) and 0.38 um (east) inside, the TopVia1 and TopMetal1 supply stops
+3.15 um short of the south and north edges, and the Metal1 rails stop at
+the core, 3.84 um inside the west and east edges. These distances were
+measured by ``make own-outside-distances`` (scripts/outside_distances.tcl)
+on release 1.1's final database (run eco-sixth) and on the rebuilt release
+1.0 database (run base-1.0), with the same result; the release 1.0 text
+had given them from run ``signoff-make``. We have not run DRC with
+anything abutted, so the chip's halo and its spacing to the south-edge
+neighbours are the chip team's to check.
 
 Pins
 ----

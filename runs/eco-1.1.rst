@@ -11,9 +11,9 @@ final database, sweeps the old cones, places the new cells and reroutes
 what changed. Release 1.0 has no spare cells, so the new cells take new
 sites and the ECO changes every layer, base layers included.
 
-All runs below were made in one build folder of this session, with release
-1.0's flow and settings (4 threads, 10 for the router), not from a clean
-checkout.
+The runs up to eco-sixth were made in one build folder, with release 1.0's
+flow and settings (4 threads, 10 for the router), not from a clean
+checkout; the release run is at the end.
 
 Base: release 1.0 rebuilt (run base-1.0)
 -----------------------------------------
@@ -198,7 +198,163 @@ this database (equiv and rtl passed on eco-first, whose cones are the same
 netlist), nor the own checks, the strict antenna deck or the outside
 distances.
 
-Next, in this order: take the freed sites lane by lane (each lane's cells
-into the cluster nearest its real-part registers), and size the cone cells
-on sign-off's extraction in a round after routing, as the flow's last ECO
-round does. Neither was run.
+The next patch took both steps that this section planned: the freed sites
+lane by lane, and a sizing round on the extraction of the routed patch.
+
+Sixth patch (run eco-sixth)
+---------------------------
+
+Two changes at 1f96cac. In ``flow/eco_patch.tcl`` each new cone cell takes
+a site freed by an old cone cell that fed the same decision registers:
+both cones are walked from each of the 32 registers on its own, a site
+whose old cell shared at least half of the new cell's registers comes
+first, and cells that feed fewer registers choose first. In run
+eco-fourth the nearest free site in netlist order had put an o21ai_1 at
+x = 1,880 um and its load at 1,585 um, the next load at 1,763 um and the
+one after at 1,650 um (eco_cone_702, 638, 478 and 304). The old cones of
+the eight lanes lie in boxes of about 70 x 40 um each (release 1.0's final
+database), grouped in three clusters: lanes 0, 1, 2, 4 and 5, lanes 3 and
+7, and lane 6. ``flow/eco_extract.tcl`` and ``flow/eco_round.tcl`` are a
+new stage after the routed patch: an extraction with the kit's cut
+resistances in a session of its own, and a round that resizes only added
+cells on it, with every other cell and net held, and reroutes what
+changed.
+
+A trial of sizing alone on run eco-fifth's final database, all else held,
+took the worst slack at the slow corner only from -1.680 to -1.596 ns
+before it was stopped: the long wires, not the drive strengths, made the
+miss.
+
+``make eco-patch`` and ``make eco-final eco-views`` on this build (the
+patch stage run by hand with the same script and settings into a folder of
+its own, then copied into ``build/eco`` with its input hash):
+
+.. code-block:: text
+
+   Patch: the old cones hold 811 cells
+   Patch: 861 cells added, 809 removed
+   Patch: cone cells on sites of old cells with the same registers
+     (at least half in common) 721, with some in common 57, other 0
+   repair_design: 73 buffers in 11 nets
+   repair_timing, placement estimates: -4.816 -> -0.060 ns (130 resized, 55 buffers, 23 pin swaps)
+   global routes: -0.23 ns; repair_timing: -0.228 -> -0.144 ns (17 resized, 21 buffers, 26 pin swaps)
+   detailed route: 697, 299, 352, 2, 0 violations
+   Round: changed registers, worst setup slack 0.172 ns, worst hold slack 0.393 ns
+   Round: 0 added cells resized
+   check_antennas: 0 net violations, 0 pin violations (no diode placed)
+
+The round found nothing to resize (its margin of 0.1 ns is met at every
+changed register, and the block's worst endpoint below it, +0.064 ns, is a
+release 1.0 path that the round holds), so the routed patch went on to
+fill and the finishing stage unchanged.
+
+``signoff run signoff/icecap_crx_1_1.toml --record`` on this build, at
+9e9396c's configuration but for the two pending rows that it still read:
+
+.. code-block:: text
+
+   PASS  frozen       9 of 9 items passed, 693 s
+   PASS  routing      6 of 6 items passed, 972 s
+   PASS  equiv        6 of 6 items passed, 1004 s
+   PASS  rtl          6 of 6 items passed, 1242 s
+   PASS  lvs          11 of 11 items passed, 1296 s
+   PASS  drc          3 of 3 items passed, 3489 s
+   PASS  faults       1 of 1 items passed, 42 s
+   FAIL  slack        42 of 43 items passed, 295 s
+         fail pending/*: nothing fails under the pending row icecap_crx-1.1:slack: remove the row
+   FAIL  record       0 of 1 items passed, 0 s
+         fail pending/*: nothing fails under the pending row icecap_crx-1.1:record: remove the row
+   SIGNOFF FAIL icecap_crx-1.1 (not signed off): 30 passed; failed: slack, record; not applicable: rebuilt, levels
+
+Every other check passed (lock, design, bench, placement, size, structure,
+antenna, grid, parasitics, electrical, crossings, corners, macros,
+mutants, coverage, constrained, clocks, exceptions, sdc, gatesim, power,
+ir, goals). The two failures are the stale rows, which 9e9396c removes
+with the 15 recorded figures. Frozen figures: cells_added 1,010,
+cells_removed 808, cells_resized 0, cells_moved 0, nets_rerouted 1,958;
+ports, pins, pin_order, outline, clock_tree, placement, TopMetal1 and
+TopVia1 0 changes each.
+
+.. list-table:: Setup and hold slack (ns) by mode and corner, sign-off's figures
+   :header-rows: 1
+
+   * - mode, corner
+     - setup 1.0 (base-1.0)
+     - setup 1.1 (eco-sixth)
+     - hold 1.0
+     - hold 1.1
+   * - func, slow
+     - +0.065552
+     - +0.064014
+     - +0.167023
+     - +0.167023
+   * - func, typ
+     - +1.693714
+     - +1.663601
+     - +0.094180
+     - +0.094180
+   * - func, fast
+     - +2.561114
+     - +2.543577
+     - +0.051022
+     - +0.051022
+   * - scan, slow
+     - +11.327622
+     - +11.315025
+     - +0.166987
+     - +0.166987
+   * - scan, typ
+     - +14.320424
+     - +14.313196
+     - +0.094143
+     - +0.094143
+   * - scan, fast
+     - +16.055738
+     - +16.051949
+     - +0.051022
+     - +0.051022
+
+No endpoint misses in either run, so TNS is 0 throughout. The worst setup
+path of the block is release 1.0's (u_vv_estimator.multiplier_q[12] to
+product_q[2]); it lost 1.5 ps at the slow corner, which the rerouting of
+neighbouring nets explains at most in part: this was not traced further.
+Other figures against base-1.0: 64,058 logic cells (64,128), 78,025
+placed cells (77,824), cell area 1,131,382 um2 (1,128,820), wire
+3,141,613 um (3,116,310) with 502,480 vias (498,915), 108.48 mW
+(108.35), static IR drop 1.49 mV, 0 router violations, 0 DRC markers.
+
+Worst paths that the patch touches, from an own OpenSTA session on the
+final database with sign-off's SPEF of each corner (func mode):
+
+.. code-block:: text
+
+   setup, slow: u_apb_regs.u_mirror.cfg_soft_shift[0] -> u_derotator.dec_data[23]  +0.172 ns
+     through eco_leaf_11 (buf_2), four fanout buffers, 25 cone cells and repair buffers
+   hold, fast: u_derotator.real_part_q[104] -> u_derotator.dec_data[24]  +0.393 ns
+     through eco_leaf_0, eco_cone_68, eco_cone_66, eco_cone_16
+
+The setup path holds three sg13g2_buf_1 in series (rebuffer26446 to
+26448) that the global-route repair left; they cost about 0.38 ns of the
+path and were left, since the path meets with 0.172 ns.
+
+Own checks on this build's final database (``make own-checks
+own-checks-bad``, ``make own-antenna-strict`` and ``make
+own-outside-distances``, each with ``BACKEND_BUILD=build/eco``):
+
+- scan shift: all 8 chains passed, 6,221 flops, 4 lockup latches;
+- hold-cell share: func 1.25% (866 cells, 14,134 um2) and scan 2.01%
+  (1,431 cells, 22,753 um2) at each of the slow, typical and fast
+  corners, under 8%;
+- clock trees: 33 items passed; scan tree means 0.063 ns slow, 0.060
+  typical, 0.052 fast (at most 0.1 ns); clk_smp skew 0.312, 0.202 and
+  0.142 ns;
+- utilization: starting 54.0%, placed 56.2%, final 60.4%;
+- each check failed on its bad input, as it must;
+- strict antenna deck on the 1.1 GDS: 0 markers on 0 nets;
+- outside distances (a report, no limits): pins at 0 um on the south,
+  north and east edges (none on the west, whose nearest pin shape is
+  19.58 um along the south edge), their wires from 0.32 um (south, north)
+  and 0.38 um (east); everything else from 3.15 um on the south and north
+  (TopVia1 and TopMetal1 supply) and 3.84 um on the west and east (Metal1
+  rails). These equal release 1.0's measurement in the integration
+  notes.

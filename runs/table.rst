@@ -349,3 +349,13 @@ um2 (for synthesis with the ABC buffers that the floorplan removes).
      - not run
      - 1,527,141 (design area)
      - eco-1.1.rst
+   * - eco-sixth (lane-by-lane placement and the sizing round; full sign-off with --record)
+     - 1f96cac (configuration of 9e9396c but its two pending rows)
+     - final database, GDS and views; 30 checks pass, slack and record fail only on stale pending rows
+     - +0.064
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 1,524,579 (design area)
+     - eco-1.1.rst
