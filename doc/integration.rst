@@ -492,8 +492,12 @@ these SRAMs would need an RTL change.
 Hand-off set
 ------------
 
-``make handoff`` writes the set into ``build/handoff/``, with the size of
-each item in ``MANIFEST.txt``. For release 1.0 it ran on the build of run
+``make handoff`` writes release 1.1's set into ``build/handoff/``, with
+the size of each item in ``MANIFEST.txt`` (``make handoff-1.0`` writes
+release 1.0's). For release 1.1 it ran on the build of run
+``release-1.1`` (commit 9e9396c): the GDS is 80.6 MB, the LEF 42 kB,
+each Liberty view 167 kB, the netlist 9.5 MB, the chain file 618 kB and
+each SPEF 72.5 MB. For release 1.0 it ran on the build of run
 ``signoff-release`` (commit e36300f): the GDS is 80.2 MB, the LEF 42 kB,
 each Liberty view 167 kB, the netlist 9.4 MB, the chain file 618 kB and
 each SPEF 72.2 MB (runs/backend-release.rst lists every item).

@@ -1,25 +1,139 @@
-Release 1.1 (in progress)
-=========================
+Release 1.1
+===========
 
 Release 1.1 negates every soft decision, so that it is positive for the
 symbol -1 (bit 1), as the FEC now takes it. It is built as a functional ECO
 on release 1.0's routed database (runs/eco-1.1.rst): ``make signoff`` runs
 release 1.0's stages, applies ``eco/soft_sign.patch`` to a copy of the RTL,
 synthesises it, copies the new cones of the 32 decision registers into
-release 1.0's final database, and signs off with
+release 1.0's final database, places them lane by lane in the sites that
+the old cones left, repairs and routes them, runs a sizing round on the
+extraction of the routed patch, and signs off with
 ``signoff/icecap_crx_1_1.toml``. Release 1.0 carries no spare cells, so
 release 1.1 changes every layer, the base layers included.
 
-Release 1.1 is not signed off. Its function checks pass, release 1.0's
-rebuilt database signed off with release 1.0's figures, and the patch
-stage is still being closed: the first patch missed setup on the new cones
-by 8.475 ns at the slow corner, and with cone repair and placement in the
-sites that the old cones left the latest misses by 1.680 ns (run
-eco-fifth, whose frozen, placement, routing, antenna, electrical and clocks
-checks pass; runs/eco-1.1.rst). Open are one ``make signoff`` from a clean checkout with SIGNOFF
-PASS, ``make handoff`` on its build, the own checks and the strict antenna
-deck on its database, the outside distances on its layout, and the
-records (signoff/pending lists the sign-off items).
+Release 1.1 of ``icecap_crx`` is commit 9e9396c, signed off by run
+``release-1.1``: one ``make signoff`` at that commit in a fresh clone of
+the project, with ``build/`` a link to an empty folder and HOME an empty
+folder. The clone was made at d997c8e and its first command, ``make flow-final``,
+built release 1.0's stages from synthesis to the final database there
+(2 h 24 min); their DEF, netlist and SPEF equal run base-1.0's but for
+the date lines. The clone was then fast-forwarded to 9e9396c, which
+changes none of those stages' inputs (it changes the patch stage, adds the
+extraction and sizing round, and the records), and ``make signoff`` kept
+them, since their input hashes were equal, and ran every release 1.1 stage,
+the sign-off and the own layout checks. A first ``make signoff`` there,
+with HOME unset, built the release 1.1 stages (the same DEF, netlist, SPEF
+and patch record as run eco-sixth, and a GDS that KLayout's LayoutDiff
+finds equal to eco-sixth's) and lost its LVS: magic stops with signal 11
+when HOME is unset. It was stopped, and ``make signoff`` ran again on the
+same build with HOME an empty folder, which is the release run; its
+stages were all up to date, so it wrote the supply feed points and ran the
+sign-off and the own checks. ``make handoff`` then wrote release 1.1's set
+on the same build. Beside that sign-off run, once it had started,
+``signoff run signoff/icecap_crx_1_1.toml --release --out
+build/signoff_release`` ran on the same build with a HOME of its own.
+
+.. list-table:: Verdicts of run release-1.1
+   :header-rows: 1
+   :widths: 40 60
+
+   * - run
+     - verdict
+   * - ``make signoff``, its sign-off run
+     - SIGNOFF PASS: 32 passed; not applicable: rebuilt, levels. drc ran 862 KLayout rules, the kit's extra rules among them (3,906 s); every figure equals run eco-sixth's but the RTL simulation time. ``make signoff`` exited 0 (01:54 to 03:11, 1 h 16 min)
+   * - ``signoff run signoff/icecap_crx_1_1.toml --release``
+     - SIGNOFF PASS: 32 passed; not applicable: rebuilt, levels. Its drc
+       ran 590 rules (sign-off leaves the kit's extra rules out of a
+       release of over 10,000 cells). Every figure equals run eco-sixth's
+       but the RTL simulation time.
+   * - own checks in ``make signoff``, with their bad inputs
+     - all pass (scan shift 8 of 8 chains, hold-cell share 6 of 6, clock
+       trees 33 of 33, utilization 12 of 12); every bad input fails as it
+       must
+
+signoff/pending was empty. The two checks that do not apply have nothing
+to judge: no view is committed, and the block holds no hardened block of
+its own. Against release 1.0's run, frozen and faults now apply and pass.
+
+Figures against release 1.0 (run ``release-1.1`` against the rebuilt
+release 1.0, run base-1.0, whose figures equal ``signoff-release``'s):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - setup slack, func: slow, typical, fast (ns)
+     - +0.065552, +1.693714, +2.561114
+     - +0.064014, +1.663601, +2.543577
+   * - setup slack, scan: slow, typical, fast (ns)
+     - +11.327622, +14.320424, +16.055738
+     - +11.315025, +14.313196, +16.051949
+   * - setup TNS, every mode and corner
+     - 0
+     - 0
+   * - hold slack, func and scan: slow, typical, fast (ns)
+     - +0.167, +0.094, +0.051
+     - +0.167, +0.094, +0.051 (equal to the last digit)
+   * - changed registers' worst setup, slow (own STA on sign-off's SPEF)
+     - not read
+     - +0.172 ns (cfg_soft_shift[0] to dec_data[23]); hold +0.393 ns at the fast corner
+   * - logic cells, placed cells
+     - 64,128; 77,824
+     - 64,058; 78,025
+   * - standard-cell area, final utilization
+     - 1,128,820 um2, 60.3%
+     - 1,131,382 um2, 60.4%
+   * - wire, vias
+     - 3,116,310 um, 498,915
+     - 3,141,613 um, 502,480
+   * - power (workload, typical)
+     - 108.35 mW
+     - 108.48 mW
+   * - static IR drop
+     - 1.49 mV
+     - 1.49 mV
+   * - router violations, overflow, DRC markers, LVS, antenna
+     - 0, 0, 0, clean, 0
+     - 0, 0, 0, clean, 0
+   * - hold-cell share (own check), every corner
+     - func 1.25%, scan 2.02%
+     - func 1.25%, scan 2.01%
+   * - scan tree means (own check): slow, typical, fast
+     - 0.063, 0.060, 0.052 ns
+     - 0.063, 0.060, 0.052 ns
+
+Frozen check against the rebuilt release 1.0 database: ports, pins, pin
+order, outline, clock trees, placement, TopMetal1 and TopVia1 0 changes
+each; every one of the 808 listed cells matched; cells_added 1,010,
+cells_removed 808, cells_resized 0, cells_moved 0, nets_rerouted 1,958.
+The fault ``soft_sign_1_0`` (1.0's sign put back in a copy of the
+project) was caught by the bench (workload, soft word 0: expected
+e2d42cd0, seen 2e3ce430).
+
+Own checks on release 1.1's build: scan shift 8 of 8 chains (6,221 flops,
+4 lockup latches), hold-cell share, clock trees (33 items), utilization
+(starting 54.0%), each also failing on its bad input, in ``make signoff``;
+the strict antenna deck on release 1.1's GDS, 0 markers on 0 nets
+(run on eco-sixth's GDS, which LayoutDiff finds equal to the release
+run's); the outside distances on release 1.1's final database
+(doc/integration.rst, Outline).
+
+Not checked for release 1.1, beyond release 1.0's list below:
+
+* Crosstalk, as for release 1.0; the functional setup margin at the slow
+  corner is now 0.064 ns (u_vv_estimator, a release 1.0 path), and the
+  changed registers' margin is 0.172 ns.
+* The routing of untouched nets. The frozen scope compares TopMetal1 and
+  TopVia1 only; the router may have moved wires of other nets where the
+  patch's nets passed (1,958 nets rerouted in all).
+* Why the block's worst setup path, which the patch does not contain, lost
+  1.5 ps: not traced.
+* ``signoff run ... --release`` was not run for release 1.1.
+* Spare cells: release 1.1 adds none either.
 
 Release 1.0 stays buildable from this checkout: ``make signoff-1.0`` runs
 its stages and ``signoff/icecap_crx.toml``, and ``make handoff-1.0`` writes

@@ -358,3 +358,62 @@ own-outside-distances``, each with ``BACKEND_BUILD=build/eco``):
   (TopVia1 and TopMetal1 supply) and 3.84 um on the west and east (Metal1
   rails). These equal release 1.0's measurement in the integration
   notes.
+
+Release run (run release-1.1)
+-----------------------------
+
+A fresh clone of the project, with ``build/`` a link to an empty folder
+under /var/cache, made at d997c8e. Its first command, ``make
+flow-final``, built release 1.0's stages from synthesis to the final
+database (22:17 to 00:41, 2 h 24 min, beside the runs above). Their DEF,
+netlist and SPEF equal run base-1.0's but for the date lines. The clone
+was then fast-forwarded to 9e9396c, which changes none of those stages'
+inputs, and ``make signoff`` ran there.
+
+The first ``make signoff`` (from 00:41, with HOME unset) rebuilt every
+release 1.1 stage; its patch log, round log and final DEF, netlist, SPEF
+and patch record equal run eco-sixth's, and KLayout's LayoutDiff found the
+two GDS files equal. Its LVS stopped at once: magic, which sign-off's LVS
+runs, ends with signal 11 when HOME is unset (seen again on a two-line
+script: exit 139 with HOME unset, 0 with HOME an empty folder). The
+run was stopped, and ``make signoff`` was started again at 01:54 with HOME
+an empty folder, on the same build, so that only the power feed points,
+the sign-off run and the own checks ran again:
+
+.. code-block:: text
+
+   commit 9e9396c status: 0 changed files; HOME=.../rel_home_empty (0 entries); start 01:53:55
+   PASS  frozen       9 of 9 items passed, 579 s
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          6 of 6 items passed, 1275 s
+   PASS  lvs          11 of 11 items passed, 1403 s
+   PASS  drc          3 of 3 items passed, 3906 s
+   PASS  faults       1 of 1 items passed, 26 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS icecap_crx-1.1: 32 passed; not applicable: rebuilt, levels
+   scan_shift: all 8 chains passed, 6221 flops, 4 lockup latches
+   hold_share: all 6 items passed
+   clock_tree: all 33 items passed, arrivals without derates
+   utilization: all 12 items passed
+   (each of the five failed on its bad input, as it must)
+   make signoff exit 0 at 03:10:31
+
+Every sign-off figure of this run equals run eco-sixth's but the RTL
+simulation time, so the tables of the section above hold for the release.
+Beside it, ``signoff run signoff/icecap_crx_1_1.toml --release --out
+build/signoff_release`` on the same build, with a HOME of its own:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1514 s   (590 rules: the kit's extra rules are left out of a release of over 10,000 cells)
+   SIGNOFF PASS icecap_crx-1.1: 32 passed; not applicable: rebuilt, levels
+
+A first ``--release`` run beside the first ``make signoff``, with HOME
+unset, had failed on the same LVS stop (magic, signal 11) and passed every
+other check.
+
+``make handoff`` on the same build then wrote release 1.1's set (exit 0,
+03:14, commit 9e9396c in its MANIFEST.txt, not dirty): GDS 80,638,924
+bytes, LEF 42,338, Liberty 167,150, 167,147 and 167,550 (slow, typical,
+fast), netlist 9,450,834, chain file 618,083, each SPEF 72.5 MB, the SDC
+of both modes, the three pin-order files and the hold-cell report.

@@ -359,3 +359,13 @@ um2 (for synthesis with the ABC buffers that the floorplan removes).
      - 0
      - 1,524,579 (design area)
      - eco-1.1.rst
+   * - release-1.1 (make signoff in a fresh clone, and --release beside it)
+     - 9e9396c
+     - SIGNOFF PASS (make signoff, 32 passed) and SIGNOFF PASS (--release, 32 passed); own checks pass
+     - +0.064
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 1,524,579 (design area)
+     - eco-1.1.rst, doc/release.rst

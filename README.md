@@ -21,48 +21,52 @@ cells without a hierarchical name take the unit of their nearest named
 neighbours. The clock trees of the same database are in
 [runs/clock_trees.png](runs/clock_trees.png). Release 1.1's patch, where its cells stand against
 the old cones that it removed, is in
-[runs/eco_1_1_patch.png](runs/eco_1_1_patch.png) (run `eco-fourth`'s
-routed patch, before its seven antenna diodes).
+[runs/eco_1_1_patch.png](runs/eco_1_1_patch.png) (run `eco-sixth`'s final
+database, whose DEF equals the release run's).
 
 ## Status
 
-**Release 1.1 (soft decisions negated, positive for the symbol -1) is in
-progress and not signed off.** It is a functional ECO on release 1.0's
-routed database: the RTL change is `eco/soft_sign.patch`, which make
-applies to a copy of `rtl/`, and the patch stage copies the new cones of
-the 32 decision registers into release 1.0's database
-([runs/eco-1.1.rst](runs/eco-1.1.rst)). Release 1.0 has no spare cells, so
-release 1.1 changes every layer, base layers included. Done so far, all in
-this session's build folder and not from a clean checkout:
+**Release 1.1 is commit 9e9396c, signed off by run `release-1.1`.** It
+negates every soft decision, so that it is positive for the symbol -1
+(bit 1), and it is a functional ECO on release 1.0's routed database: the
+RTL change is `eco/soft_sign.patch`, which make applies to a copy of
+`rtl/`, and the patch stage copies the new cones of the 32 decision
+registers into release 1.0's final database, in the sites that the old
+cones left, lane by lane ([runs/eco-1.1.rst](runs/eco-1.1.rst)). Release
+1.0 has no spare cells, so release 1.1 changes every layer, base layers
+included. Run `release-1.1` is one `make signoff` at 9e9396c in a fresh
+clone whose build folder started empty: **SIGNOFF PASS** (32 passed; not applicable: rebuilt, levels), the own layout checks passing and each failing on its bad input, and `signoff run signoff/icecap_crx_1_1.toml --release` on the same build also gave SIGNOFF PASS (32 passed). Release 1.0's stages in
+that build were made by `make flow-final` at d997c8e, whose inputs to
+them equal 9e9396c's, and `make signoff` kept them; their DEF, netlist and
+SPEF equal run base-1.0's, whose sign-off gave release 1.0's figures to
+the last digit. `make handoff` wrote release 1.1's set on the same build.
+[signoff/pending](signoff/pending) is empty. What was run and what was
+left unchecked is in [doc/release.rst](doc/release.rst) (Release 1.1).
 
-- Release 1.1's function checks pass: bench 18 of 18 bit-exact against the
-  model's 1.1 soft words, coverage 98.3% of lines and 98.0% of branches,
-  mutants 28 of 30 and 16 of 20, and the fault that puts back 1.0's sign
-  fails the bench (doc/verification.rst).
-- Release 1.0's final database was rebuilt from committed files (run
-  `base-1.0`) and `signoff run signoff/icecap_crx.toml` on it gave SIGNOFF
-  PASS with release 1.0's figures to the last digit (setup +0.065552 ns,
-  hold +0.051022 ns, 3,116,310 um of wire, 108.35 mW).
-- The first patch (run `eco-first`) passed equiv, rtl, electrical, clocks,
-  routing, antenna, LVS and the bench, and failed setup at the slow corner
-  by 8.475 ns on the new cones.
-- The patch stage now repairs the cones, places them in the sites that the
-  old cones left, and puts its own antenna diodes in (OpenROAD's
-  `repair_antennas` stops with signal 11 on this database). Its latest
-  database (run `eco-fifth`, commit cf5b7e9) passes sign-off's frozen
-  check (ports, pins, pin order, outline, clock trees, placement,
-  TopMetal1 and TopVia1 unchanged; 1,134 cells added, 808 removed, 0
-  moved, 2,117 nets rerouted), placement, routing, antenna, electrical and
-  clocks. Setup misses by 1.680 ns at the slow corner on the 32 decision
-  registers (every other mode and corner met), and hold is +0.051 ns.
+Every figure in this table comes from run `release-1.1` at commit
+9e9396c, from sign-off's report unless the row names an own check;
+release 1.0's figures are in brackets where they differ.
 
-Open for release 1.1: setup at the slow corner on the cones
-(runs/eco-1.1.rst gives the cause and the next steps), then one `make
-signoff` from a clean checkout with SIGNOFF PASS, `make handoff`, the own
-checks and the strict antenna deck on its database, the outside distances
-on its layout, and its records. signoff/pending lists release 1.1's slack
-and record. The design review of the change is in
-[doc/design_review.rst](doc/design_review.rst) (cases 26 to 33).
+| target | limit | measured |
+|---|---|---|
+| function | soft decisions negated, bit-exact against the model | bench 18 of 18 against the model's release 1.1 soft words; the fault that puts back release 1.0's sign fails the bench |
+| throughput, latency | at least 3,996 symbols per 1,000 clk_smp cycles; at most 8 cycles | 4,000; 8 |
+| setup | met in both modes | func +0.064 ns slow (+0.066), +1.664 typ (+1.694), +2.544 fast (+2.561); scan +11.315, +14.313, +16.052; TNS 0; the changed registers +0.172 ns slow (own STA on sign-off's SPEF, run eco-sixth) |
+| hold | met in both modes | +0.167 (slow), +0.094 (typ), +0.051 ns (fast), both modes, as release 1.0 |
+| frozen against release 1.0 | ports, pins, pin order, outline, clock trees, placement, TopMetal1, TopVia1 | 0 changes each; 1,010 cells added, 808 removed (each listed), 0 resized, 0 moved, 1,958 nets rerouted |
+| equivalence | netlist against the release 1.1 synthesis and RTL | equiv 6 of 6, rtl 6 of 6 |
+| electrical, clocks | Liberty limits; clock slew at most 150 ps typical | met; clock-pin slew 140.5 ps |
+| hold cells | under 8% of standard-cell area | func 1.25%, scan 2.01% (2.02%), every corner (own hold-share check) |
+| scan tree means | within 0.1 ns at every corner | 0.063 ns slow, 0.060 typ, 0.052 fast (own clock check) |
+| scan chains | shift through all eight | 8 of 8, 6,221 flops, 4 lockup latches (own scan shift check) |
+| routing, DRC, LVS, antenna | clean | 0 router violations, 0 DRC markers, LVS clean, 0 antenna violations; strict antenna deck 0 markers (own check, on run eco-sixth's GDS, which KLayout's LayoutDiff finds equal to the release run's) |
+| size, utilization | 54% starting utilization | 64,058 logic cells (64,128); starting 54.0%, final 60.4% (60.3%) |
+| power, IR drop | none given; 2% per rail | 108.48 mW (108.35); 1.49 mV static |
+
+Open for release 1.1: nothing of sign-off. The checks that were not run are
+listed in doc/release.rst (crosstalk with the 0.064 ns margin, the
+routing of untouched nets beyond the frozen layers, `--release`, and
+release 1.0's list).
 
 **Release 1.0 is commit e36300f, signed off by run `signoff-release`** and
 still built and signed off by `make signoff-1.0`. That
@@ -80,8 +84,8 @@ the three buffer insertions share one procedure). Release 1.0's database
 rebuilt with it (run `base-1.0`, above) signed off with the release's
 figures to the last digit; the release stays e36300f.
 
-Every figure below comes from run `signoff-release` at commit e36300f, from
-sign-off's report unless the row names an own check.
+Release 1.0's figures below come from run `signoff-release` at commit
+e36300f, from sign-off's report unless the row names an own check.
 
 | target | limit | measured |
 |---|---|---|
@@ -139,7 +143,9 @@ margin (+0.518 ns after the FIFO read side change of 4390205,
 The project needs the machine's `signoff` command (the project's sign-off),
 OpenROAD with OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys, Verilator, Icarus
 Verilog, KLayout and the IHP SG13G2 kit (`$PDK_ROOT`). `build/` is a scratch
-folder that is never committed.
+folder that is never committed. HOME must be set, though it may be an empty
+folder: magic, which sign-off's LVS runs, stops with signal 11 when HOME is
+unset (runs/eco-1.1.rst, Release run).
 
 The test command, which CI runs through `.ci/run`, is
 
@@ -151,9 +157,10 @@ bench, the four-state check on release 1.1's RTL and its deliberate
 failure, the FIFO read side's equivalence check and its deliberate failure,
 the flow from synthesis through placement with the floorplan and scan
 check, and the early sign-off on the placed database. From a clean clone
-with an empty HOME it passed (9 passed, 0 failed) in 18 min 39 s at commit
-44be1fe, beside a place-and-route run on the same machine; before release
-1.1 it took 10 min 19 s (7 steps, c7c39ce). Other targets:
+with an empty HOME it passed (9 passed, 0 failed) in 21 min 10 s at commit
+8e0c4ac, beside the release run's flow on the same machine (18 min 39 s
+at 44be1fe, also beside a flow run); before release 1.1 it took 10 min
+19 s (7 steps, c7c39ce). Other targets:
 
 | target | what it does |
 |---|---|
@@ -166,7 +173,7 @@ with an empty HOME it passed (9 passed, 0 failed) in 18 min 39 s at commit
 | `make ci-place` | the flow through placement with its checks |
 | `make flow-cts`, `flow-route`, `flow-eco`, `flow-final`, `flow-views` | clock trees, routing, ECO, GDS and views |
 | `make eco-rtl` | release 1.1's RTL: `rtl/` copied to `build/eco/src/rtl/` with `eco/soft_sign.patch` applied, and its design description |
-| `make eco-synth`, `eco-cone`, `eco-patch`, `eco-final`, `eco-views` | release 1.1's stages on release 1.0's final database: synthesis of the patched RTL, the decision registers' cones, the patch of the routed database, GDS and views (`flow/patch.mk`) |
+| `make eco-synth`, `eco-cone`, `eco-patch`, `eco-final`, `eco-views` | release 1.1's stages on release 1.0's final database: synthesis of the patched RTL, the decision registers' cones, the patch of the routed database (with its extraction, sizing round and antenna diodes), GDS and views (`flow/patch.mk`) |
 | `make signoff` | release 1.1: release 1.0's stages, the ECO, the GDS and views, the supply feed points, then the whole sign-off run of `signoff/icecap_crx_1_1.toml` and the own layout checks on the ECO's database with their bad inputs |
 | `make signoff-1.0` | release 1.0 as released: every stage to the GDS and views, then `signoff/icecap_crx.toml` and the own layout checks |
 | `make bench-1.0` | release 1.0's bench |
