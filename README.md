@@ -157,10 +157,10 @@ bench, the four-state check on release 1.1's RTL and its deliberate
 failure, the FIFO read side's equivalence check and its deliberate failure,
 the flow from synthesis through placement with the floorplan and scan
 check, and the early sign-off on the placed database. From a clean clone
-with an empty HOME it passed (9 passed, 0 failed) in 21 min 10 s at commit
-8e0c4ac, beside the release run's flow on the same machine (18 min 39 s
-at 44be1fe, also beside a flow run); before release 1.1 it took 10 min
-19 s (7 steps, c7c39ce). Other targets:
+with an empty HOME it passed (9 passed, 0 failed) in 15 min 28 s at commit
+238ba4f, alone on the machine (21 min 10 s at 8e0c4ac, beside the
+release run's flow); before release 1.1 it took 10 min 19 s (7 steps,
+c7c39ce). Other targets:
 
 | target | what it does |
 |---|---|
