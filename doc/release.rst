@@ -96,9 +96,10 @@ release 1.0, run base-1.0, whose figures equal ``signoff-release``'s):
    * - static IR drop
      - 1.49 mV
      - 1.49 mV
-   * - router violations, overflow, DRC markers, LVS, antenna
+   * - router violations, global-route overflow, DRC markers, LVS, antenna
      - 0, 0, 0, clean, 0
-     - 0, 0, 0, clean, 0
+     - 0, not reported (the patch's incremental global route prints no
+       overflow figure), 0, clean, 0
    * - hold-cell share (own check), every corner
      - func 1.25%, scan 2.02%
      - func 1.25%, scan 2.01%
@@ -132,7 +133,6 @@ Not checked for release 1.1, beyond release 1.0's list below:
   patch's nets passed (1,958 nets rerouted in all).
 * Why the block's worst setup path, which the patch does not contain, lost
   1.5 ps: not traced.
-* ``signoff run ... --release`` was not run for release 1.1.
 * Spare cells: release 1.1 adds none either.
 
 Release 1.0 stays buildable from this checkout: ``make signoff-1.0`` runs

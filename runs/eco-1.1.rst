@@ -239,6 +239,7 @@ its own, then copied into ``build/eco`` with its input hash):
    repair_timing, placement estimates: -4.816 -> -0.060 ns (130 resized, 55 buffers, 23 pin swaps)
    global routes: -0.23 ns; repair_timing: -0.228 -> -0.144 ns (17 resized, 21 buffers, 26 pin swaps)
    detailed route: 697, 299, 352, 2, 0 violations
+   (the incremental global route prints no overflow figure)
    Round: changed registers, worst setup slack 0.172 ns, worst hold slack 0.393 ns
    Round: 0 added cells resized
    check_antennas: 0 net violations, 0 pin violations (no diode placed)
@@ -316,8 +317,8 @@ TopVia1 0 changes each.
 
 No endpoint misses in either run, so TNS is 0 throughout. The worst setup
 path of the block is release 1.0's (u_vv_estimator.multiplier_q[12] to
-product_q[2]); it lost 1.5 ps at the slow corner, which the rerouting of
-neighbouring nets explains at most in part: this was not traced further.
+product_q[2]); it lost 1.5 ps at the slow corner, and the cause was not
+traced.
 Other figures against base-1.0: 64,058 logic cells (64,128), 78,025
 placed cells (77,824), cell area 1,131,382 um2 (1,128,820), wire
 3,141,613 um (3,116,310) with 502,480 vias (498,915), 108.48 mW
@@ -363,7 +364,7 @@ Release run (run release-1.1)
 -----------------------------
 
 A fresh clone of the project, with ``build/`` a link to an empty folder
-under /var/cache, made at d997c8e. Its first command, ``make
+outside the checkout, made at d997c8e. Its first command, ``make
 flow-final``, built release 1.0's stages from synthesis to the final
 database (22:17 to 00:41, 2 h 24 min, beside the runs above). Their DEF,
 netlist and SPEF equal run base-1.0's but for the date lines. The clone
@@ -371,9 +372,10 @@ was then fast-forwarded to 9e9396c, which changes none of those stages'
 inputs, and ``make signoff`` ran there.
 
 The first ``make signoff`` (from 00:41, with HOME unset) rebuilt every
-release 1.1 stage; its patch log, round log and final DEF, netlist, SPEF
-and patch record equal run eco-sixth's, and KLayout's LayoutDiff found the
-two GDS files equal. Its LVS stopped at once: magic, which sign-off's LVS
+release 1.1 stage; its patch and round logs gave the lines quoted for run
+eco-sixth above, its final DEF, netlist and SPEF (date lines left out) and
+patch record equal eco-sixth's byte for byte, and KLayout's LayoutDiff
+found the two GDS files equal. Its LVS stopped at once: magic, which sign-off's LVS
 runs, ends with signal 11 when HOME is unset (seen again on a two-line
 script: exit 139 with HOME unset, 0 with HOME an empty folder). The
 run was stopped, and ``make signoff`` was started again at 01:54 with HOME
@@ -382,7 +384,7 @@ the sign-off run and the own checks ran again:
 
 .. code-block:: text
 
-   commit 9e9396c status: 0 changed files; HOME=.../rel_home_empty (0 entries); start 01:53:55
+   commit 9e9396c status: 0 changed files; HOME an empty folder (0 entries); start 01:53:55
    PASS  frozen       9 of 9 items passed, 579 s
    PASS  equiv        6 of 6 items passed
    PASS  rtl          6 of 6 items passed, 1275 s

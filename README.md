@@ -65,8 +65,8 @@ release 1.0's figures are in brackets where they differ.
 
 Open for release 1.1: nothing of sign-off. The checks that were not run are
 listed in doc/release.rst (crosstalk with the 0.064 ns margin, the
-routing of untouched nets beyond the frozen layers, `--release`, and
-release 1.0's list).
+routing of untouched nets beyond the frozen layers, the cause of the
+1.5 ps loss on the block's worst path, and release 1.0's list).
 
 **Release 1.0 is commit e36300f, signed off by run `signoff-release`** and
 still built and signed off by `make signoff-1.0`. That
