@@ -141,8 +141,10 @@ the run that covers it. No requirement was eased.
      - soft_data and tune_word had no number format, so an FEC expecting
        sign-magnitude or a DAC expecting offset binary reads them wrongly.
      - medium
-     - Both are two's complement. A positive decision is the symbol +1
-       (bit 0), from -7 to +7. A tuning word of 0 is mid-scale, and a
+     - Both are two's complement, decisions from -7 to +7. The interface's
+       port table gives the sign of each release: a positive decision is
+       the symbol +1 (bit 0) in release 1.0 and the symbol -1 (bit 1) from
+       release 1.1. A tuning word of 0 is mid-scale, and a
        positive word raises the local laser's frequency.
      - doc/interface.rst port table, every bit-exact bench run
    * - 14

@@ -206,6 +206,12 @@ scan_clk (25 MHz) when test_mode is high, so in scan mode all three trees run
 from scan_clk. The port budgets assume an sg13g2_buf_4 driving every input,
 the clock pins included.
 
+Each clock may run at any frequency up to its rated one, at any ratio to the
+others. Figures counted in one clock's cycles for another clock's events
+(configuration latency, FIFO stall) hold at the rated frequencies. clk_fec
+may stop, which acts as a stall of soft_ready. A clk_smp reset made meanwhile
+reaches the read side within four clk_fec edges after the clock runs again.
+
 The insertion delay of a clock is the arrival of its rising edge at the
 register, latch and SRAM clock pins, with the edge at our pin as time zero
 and without derates. The earliest and latest arrivals come from the own
@@ -459,7 +465,8 @@ on both sides of each crossing running.
      - The front end may drive words at once. Those before the
        configuration has arrived are ignored, and the first word with
        adc_valid high after it is window 0. SNAPSHOT bit 1 reads 0 once the
-       configuration is in place.
+       configuration is in place. Software that has just reset clk_smp waits
+       three pclk cycles before it polls the bit.
    * - rst_fec_n
      - The FIFO's read side and the soft output are reset, soft_valid is
        low, and the datapath runs on.

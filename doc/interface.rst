@@ -208,7 +208,9 @@ not its value changed.
        after arrival and the block length from the next block. A clearing
        snapshot that was in flight when presetn asserted can still clear the
        counters in the clk_smp domain while its answer is lost, so the words
-       it counted are not reported.
+       it counted are not reported. A configuration transfer in flight when
+       presetn asserts may still reach the datapath before the reset values,
+       or be lost.
 
 APB registers
 -------------
@@ -286,8 +288,10 @@ cycle late, equals the request.
 
 SNAPSHOT bit 1 reads 1 while dirty is set, a transfer is in flight, or the link
 is down. Once software reads it as 0, the ``cfg_*`` outputs equal the registers
-as read back. Between a write and that point the datapath runs either the old
-tuple or the new one, never a mix.
+as read back, except in the first three pclk cycles after rst_smp_n asserts.
+Between a write and that point the datapath runs either the old tuple or the
+new one, never a mix. Each loop takes the gains at its own product stage, so
+the timing loop can switch one span before the Costas loop.
 
 Status snapshot
 ~~~~~~~~~~~~~~~
@@ -351,7 +355,8 @@ proceeds as follows:
    and writable.
 #. After release the handshake completes as above, the pclk side sends the
    configuration, and ``cfg_loaded`` rises with the copy. The datapath stays
-   idle until then. A pending snapshot is then sent again.
+   idle until then. A pending snapshot is sent again at the same time, in
+   either order, so its STATUS bit 1 may read 0.
 
 Both resets at once run both handshakes independently. The register values
 then match reset values on both sides once SNAPSHOT bit 1 reads 0.
@@ -442,9 +447,9 @@ A reset of the write side alone proceeds as follows:
 #. ``rst_smp_n_sync`` asserts. The packer, pointer and counters reset, and the
    write clear request rises. Words offered during the reset are neither written
    nor counted.
-#. The read side sees the request, drops ``soft_valid`` on a clk_fec edge,
-   empties its buffer and clears its pointer. Words already in its registers are
-   lost.
+#. The read side sees the request within four clk_fec edges and then drops
+   ``soft_valid``, empties its buffer and clears its pointer. Words that
+   transfer before then belong to the stream that the reset ended.
 #. After release, completed words are discarded and counted until the handshake
    completes. Then writing resumes from address 0.
 

@@ -354,14 +354,16 @@ starting phase with the plant described in :doc:`model`. That plant assumes a
 tuning gain of 500 Hz per LSB and three cycles from the tuning pins to the
 samples. The whole phase loop then has about ten spans of delay, which limits
 the pull-in range of the Costas loop to about 1.7 MHz whatever the gains, so
-the laser's coarse control must bring the offset within about 1.5 MHz before
+the laser's coarse control must bring the offset within 1.2 MHz before
 the loop is closed.
 
 Configuration changes while running
 -----------------------------------
 
-A configuration field reaches the datapath 10 to 25 clk_smp cycles after its
-APB write. New gains act from the next span after they arrive, a new block
+A configuration field reaches the datapath 6 to 25 clk_smp cycles after the
+edge that completes its APB write, at the rated clocks. A second write to the
+same register before the held copy is taken replaces the first, whose value
+then never reaches the datapath. New gains act from the next span after they arrive, a new block
 length from the next block that starts, and a new soft shift from the next
 decision that the quantizer forms. Software that needs a defined switching
 point changes gains while adc_valid is low, and the testbench does so.
@@ -388,8 +390,8 @@ SRAMs take 393,198 um2 (six of 416.64 x 118.78 um and one of
 The FIFO holds 256 words in the SRAM and four in registers. The datapath
 completes a word every two clk_smp cycles, 68.75 million words a second, so a
 stall of soft_ready fills 0.55 words per clk_fec cycle, and the FIFO covers a
-stall of 472 clk_fec cycles from empty. The plan's 400 cycles leave 72 cycles
-of margin for the words already queued when the stall starts. The ring holds
+stall of about 460 clk_fec cycles from empty, so the plan's 400 cycles leave
+about 60 cycles of margin for the words already queued when the stall starts. The ring holds
 768 words and the reader trails by 257 to 511 of them, as derived in the
 section on the symbol ring.
 

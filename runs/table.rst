@@ -369,3 +369,13 @@ um2 (for synthesis with the ABC buffers that the floorplan removes).
      - 0
      - 1,524,579 (design area)
      - eco-1.1.rst, doc/release.rst
+   * - model-pull-in (model only, no layout)
+     - see runs/model-pull-in.rst
+     - closed-loop model: 2 of 192 runs unlocked from +-1.5 MHz, 0 of 96 from +-1.2 MHz
+     -
+     -
+     -
+     -
+     -
+     -
+     - model-pull-in.rst

@@ -114,7 +114,9 @@ Open:
   drop, DRC with the neighbours abutted, scan test coverage and a memory
   test of the SRAMs.
 - The Costas loop pulls in about 1.7 MHz at most with the assumed laser and
-  DAC delay (specification, Loop constants and defaults).
+  DAC delay, and the laser's coarse control must bring the offset within
+  1.2 MHz before the loop is closed (specification, Loop constants and
+  defaults; run model-pull-in).
 
 Closed and stated: the Metal5 straps stand only over the SRAMs, with the
 reason in the specification's power section; the planned size is 64,000
