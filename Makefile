@@ -1,6 +1,8 @@
 # Icecap-CRX build and sign-off
 SHELL := /bin/bash
-# Release 1.1 is the current one: release 1.0 with the ECO of eco/
+# Release 1.2 is the current one. Its layout and sign-off configuration are
+# release 1.1's (release 1.0 with the ECO of eco/); it changes the hand-off
+# SDCs only (flow/handoff.mk).
 CONFIG := signoff/icecap_crx_1_1.toml
 CONFIG_1_0 := signoff/icecap_crx.toml
 COMMON_CONFIG := signoff/icecap_crx_common.toml
@@ -55,8 +57,8 @@ eco-patch eco-final eco-views: flow-final
 power-sources: flow-pdn
 	PDN_DB=build/flow/3_pdn.odb SIGNOFF_CONFIG=$(COMMON_CONFIG) openroad -no_init -exit scripts/power_sources.tcl
 
-# Full sign-off of release 1.1: release 1.0's database, the ECO, the GDS and
-# views, then the whole check and the project's own layout checks on the
+# Full sign-off of releases 1.1 and 1.2: release 1.0's database, the ECO, the
+# GDS and views, then the whole check and the project's own layout checks on the
 # ECO's database, each of which must also fail on a bad input
 RELEASE_1_1_BUILD = BACKEND_BUILD=$(CURDIR)/build/eco VIEWS=$(CURDIR)/build/eco/views
 

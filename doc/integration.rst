@@ -525,8 +525,13 @@ each SPEF 72.2 MB (runs/backend-release.rst lists every item).
      - the final Verilog netlist with the scan chains, and the order of the
        flops and latches on each chain
    * - SDC
-     - the func and scan constraints, each with a header line naming the
-       commit they come from
+     - the func and scan constraints as post-layout constraints, each with a
+       header line naming the commit they come from. Both propagate every
+       clock (``set_propagated_clock [all_clocks]``), so read with the
+       netlist and SPEF they time each register with its tree's arrival.
+       Release 1.0's and 1.1's sets copied the project's constraints as they
+       stand, which propagate the clocks only inside the project's flow and
+       leave them ideal in any other session.
    * - SPEF
      - the parasitics of the final layout, one file for each RC corner
        (nominal, maximum and minimum). Our flow times the slow corner with
@@ -539,7 +544,9 @@ each SPEF 72.2 MB (runs/backend-release.rst lists every item).
 
 The Liberty views of run ``signoff-release`` model the functional mode only, and
 scan_clk is a plain input in them. Scan timing at the chip level therefore
-needs the scan SDC with the netlist and SPEF.
+needs the scan SDC with the netlist and SPEF, and from release 1.2 that SDC
+propagates scan_clk through the three functional trees, so chain links and
+crossings between the trees carry their skew.
 
 .. list-table:: Hold cells, every corner (run signoff-release)
    :header-rows: 1

@@ -1,28 +1,34 @@
 # Hand-off set of the block for chip integration, in build/handoff/
 
-HANDOFF_TARGETS = handoff handoff-chains-bad
+HANDOFF_TARGETS = handoff handoff-chains-bad handoff-sdc-bad
 
 ifeq ($(HANDOFF_INNER),)
 
-# The set of release 1.1 is built from the ECO's final database and views,
-# and release 1.0's (handoff-1.0) from the flow's; each brings them up to
-# date first. Given a build of another place (BACKEND_BUILD or VIEWS on the
+# The set of release 1.2 is built from the ECO's final database and views,
+# with SDCs that propagate every clock. Release 1.1's set (handoff-1.1) is
+# built from the same database with the constraints copied as they stand,
+# and release 1.0's (handoff-1.0) from the flow's, likewise; each brings its
+# database up to date first. Given a build of another place (BACKEND_BUILD or VIEWS on the
 # command line), or with HANDOFF_NO_BUILD=1, the set is made from what is
 # there and no flow stage runs.
 HANDOFF_NO_BUILD ?= $(if $(filter command line,$(origin BACKEND_BUILD) $(origin VIEWS)),1)
 RELEASE_1_1_BUILD = BACKEND_BUILD=$(CURDIR)/build/eco VIEWS=$(CURDIR)/build/eco/views
 
-.PHONY: $(HANDOFF_TARGETS) handoff-1.0 handoff-chains-bad-1.0
+.PHONY: $(HANDOFF_TARGETS) handoff-1.1 handoff-1.0 handoff-chains-bad-1.0
 ifeq ($(HANDOFF_NO_BUILD),)
-handoff handoff-chains-bad: eco-final eco-views
+handoff handoff-chains-bad handoff-sdc-bad handoff-1.1: eco-final eco-views
 handoff-1.0 handoff-chains-bad-1.0: flow-final flow-views
 endif
 $(HANDOFF_TARGETS):
 	@$(MAKE) --no-print-directory -f flow/handoff.mk HANDOFF_INNER=1 \
 	  $(if $(filter command line,$(origin BACKEND_BUILD) $(origin VIEWS)),,$(RELEASE_1_1_BUILD)) $@
 
+handoff-1.1:
+	@$(MAKE) --no-print-directory -f flow/handoff.mk HANDOFF_INNER=1 HANDOFF_SDC_FORM=verbatim \
+	  $(if $(filter command line,$(origin BACKEND_BUILD) $(origin VIEWS)),,$(RELEASE_1_1_BUILD)) handoff
+
 handoff-1.0 handoff-chains-bad-1.0:
-	@$(MAKE) --no-print-directory -f flow/handoff.mk HANDOFF_INNER=1 $(@:-1.0=)
+	@$(MAKE) --no-print-directory -f flow/handoff.mk HANDOFF_INNER=1 HANDOFF_SDC_FORM=verbatim $(@:-1.0=)
 
 else
 
@@ -123,14 +129,61 @@ $(HANDOFF)/icecap_crx_scan_chains.txt: $(HANDOFF_DB) $(SCRIPTS)/scan_chains.tcl
 	$(call run_step,HANDOFF_DB=$(HANDOFF_DB) CHAIN_FILE=$@ SCAN_CHAINS=$(SCAN_CHAINS) \
 	  $(OPENROAD) $(SCRIPTS)/scan_chains.tcl,scan_chains)
 
-# 5. SDC of each mode, headed by the commit
-$(HANDOFF)/icecap_crx_func.sdc: $(FUNC_SDC) FORCE
-	@mkdir -p $(HANDOFF)
-	{ echo "# commit $(COMMIT), constraints/$(notdir $<)"; cat $<; } > $@
+# 5. SDC of each mode, headed by the commit. From release 1.2 each is a
+# post-layout SDC: scripts/handoff/post_layout_sdc.py writes it with every
+# clock propagated, and scripts/handoff/sdc_clock_check.sh times the worst
+# hold path into a register at the fast corner in a session that reads only
+# the hand-off set and the fast Liberty views, and compares its clock arrivals
+# with the trees' on the final database. Releases 1.0 and 1.1 copied the
+# constraints as they stand (HANDOFF_SDC_FORM=verbatim), which leave the
+# clocks ideal outside the project's flow.
+HANDOFF_SDC_FORM ?= post_layout
+SDC_HEADER = commit $(COMMIT), constraints/$(notdir $<)
+ifeq ($(HANDOFF_SDC_FORM),verbatim)
+write_sdc = { echo "\# $(SDC_HEADER)"; cat $<; } > $@
+SDC_CHECK_LOGS =
+else ifeq ($(HANDOFF_SDC_FORM),post_layout)
+write_sdc = python3 $(SCRIPTS)/post_layout_sdc.py $< $@ "$(SDC_HEADER), post-layout: every clock propagated"
+SDC_CHECK_LOGS = $(LOGS)/sdc_clock_check_func.log $(LOGS)/sdc_clock_check_scan.log
+else
+$(error HANDOFF_SDC_FORM is $(HANDOFF_SDC_FORM), not post_layout or verbatim)
+endif
 
-$(HANDOFF)/icecap_crx_scan.sdc: $(SCAN_SDC) FORCE
+$(HANDOFF)/icecap_crx_func.sdc: $(FUNC_SDC) $(SCRIPTS)/post_layout_sdc.py FORCE
 	@mkdir -p $(HANDOFF)
-	{ echo "# commit $(COMMIT), constraints/$(notdir $<)"; cat $<; } > $@
+	$(write_sdc)
+
+$(HANDOFF)/icecap_crx_scan.sdc: $(SCAN_SDC) $(SCRIPTS)/post_layout_sdc.py FORCE
+	@mkdir -p $(HANDOFF)
+	$(write_sdc)
+
+SDC_CHECK_INPUTS = $(HANDOFF)/icecap_crx.v $(HANDOFF)/icecap_crx_max.spef $(HANDOFF_DB) \
+                   $(SCRIPTS)/sdc_clock_check.sh $(SCRIPTS)/sdc_clock_check.tcl
+$(LOGS)/sdc_clock_check_func.log: $(HANDOFF)/icecap_crx_func.sdc $(SDC_CHECK_INPUTS)
+	$(call run_step,HANDOFF=$(HANDOFF) HANDOFF_DB=$(HANDOFF_DB) LOG_DIR=$(LOGS) \
+	  $(SCRIPTS)/sdc_clock_check.sh func $(HANDOFF)/icecap_crx_func.sdc $(FUNC_SDC),sdc_clock_check_func)
+
+$(LOGS)/sdc_clock_check_scan.log: $(HANDOFF)/icecap_crx_scan.sdc $(SDC_CHECK_INPUTS)
+	$(call run_step,HANDOFF=$(HANDOFF) HANDOFF_DB=$(HANDOFF_DB) LOG_DIR=$(LOGS) \
+	  $(SCRIPTS)/sdc_clock_check.sh scan $(HANDOFF)/icecap_crx_scan.sdc $(SCAN_SDC),sdc_clock_check_scan)
+
+# Bad inputs: the writer on an SDC without the flow's condition, and the
+# clock check on the scan constraints copied as they stand (release 1.1's
+# form, ideal clocks); each must fail for its reason.
+handoff-sdc-bad: $(HANDOFF)/icecap_crx.v $(HANDOFF)/icecap_crx_max.spef
+	@mkdir -p $(HANDOFF_BAD)
+	set -o pipefail; if python3 $(SCRIPTS)/post_layout_sdc.py tests/cases/sdc_without_clock_condition.sdc \
+	    $(HANDOFF_BAD)/no_condition.sdc "bad input" 2>&1 | tee $(HANDOFF_BAD)/post_layout_sdc.log; then \
+	  echo "FAIL handoff-sdc-bad: the writer accepted an SDC without the flow's condition"; exit 1; fi
+	grep -q "occurs 0 times" $(HANDOFF_BAD)/post_layout_sdc.log || \
+	  { echo "FAIL handoff-sdc-bad: the writer failed for another reason"; exit 1; }
+	{ echo "# bad input: constraints/scan.sdc copied as it stands"; cat $(SCAN_SDC); } > $(HANDOFF_BAD)/scan_verbatim.sdc
+	set -o pipefail; if HANDOFF=$(HANDOFF) HANDOFF_DB=$(HANDOFF_DB) LOG_DIR=$(HANDOFF_BAD) \
+	    $(SCRIPTS)/sdc_clock_check.sh scan $(HANDOFF_BAD)/scan_verbatim.sdc $(SCAN_SDC) 2>&1 | tee $(HANDOFF_BAD)/sdc_clock_check.log; then \
+	  echo "FAIL handoff-sdc-bad: the clock check passed ideal clocks"; exit 1; fi
+	grep -q "leaves the clocks ideal" $(HANDOFF_BAD)/sdc_clock_check.log || \
+	  { echo "FAIL handoff-sdc-bad: the clock check failed for another reason"; exit 1; }
+	@echo "PASS handoff-sdc-bad: the writer and the clock check each failed on their bad input"
 
 # 8. Hold cells' share, from scripts/hold_share.tcl, with each corner's worst
 # hold slack
@@ -148,7 +201,8 @@ $(HANDOFF)/icecap_crx_hold.txt: $(HANDOFF)/icecap_crx_hold_share.log $(LOGS)/tim
 $(HANDOFF)/MANIFEST.txt: $(HANDOFF)/icecap_crx.gds $(HANDOFF)/icecap_crx.lef $(LOGS)/liberty.log \
                          $(HANDOFF)/icecap_crx.v $(HANDOFF)/icecap_crx_scan_chains.txt \
                          $(HANDOFF)/icecap_crx_func.sdc $(HANDOFF)/icecap_crx_scan.sdc \
-                         $(HANDOFF)/icecap_crx_max.spef $(LOGS)/pin_order.log $(HANDOFF)/icecap_crx_hold.txt
+                         $(HANDOFF)/icecap_crx_max.spef $(LOGS)/pin_order.log $(HANDOFF)/icecap_crx_hold.txt \
+                         $(SDC_CHECK_LOGS)
 	{ echo "# Icecap-CRX hand-off set, commit $(COMMIT)"; \
 	  echo "# from $(BACKEND_BUILD) and $(VIEWS)"; \
 	  echo "# item bytes"; \

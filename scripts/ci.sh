@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # The test command: function checks of release 1.1 with coverage and of release 1.0, the
-# four-state check, the FIFO read side's equivalence check, the flow through placement with
-# its floorplan check, and the early sign-off on the placed design.
+# four-state check, the FIFO read side's equivalence check, the hand-off's post-layout SDC
+# writer, the flow through placement with its floorplan check, and the early sign-off on the
+# placed design.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -42,6 +43,11 @@ step "four-state check fails with rst_smp_n held" expect_failure env RTL_DIR="$r
 
 step "FIFO read side equal to its form before the soft_ready change" bash scripts/fifo_read_equiv.sh
 step "FIFO read side check fails on a changed stall enable" expect_failure bash scripts/fifo_read_equiv.sh bad
+# The hand-off set's post-layout SDC writer, on both modes' constraints and on its bad input
+mkdir -p build/ci
+step "post-layout SDC of the func mode" python3 scripts/handoff/post_layout_sdc.py constraints/func.sdc build/ci/func.sdc "func"
+step "post-layout SDC of the scan mode" python3 scripts/handoff/post_layout_sdc.py constraints/scan.sdc build/ci/scan.sdc "scan"
+step "post-layout SDC writer fails without the flow's condition" expect_failure python3 scripts/handoff/post_layout_sdc.py tests/cases/sdc_without_clock_condition.sdc build/ci/bad.sdc "bad"
 step "flow through placement with floorplan checks" make ci-place
 step "early sign-off on the placed design" signoff run "$config" --early build/flow/4_place.odb
 

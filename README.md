@@ -92,12 +92,14 @@ e36300f, from sign-off's report unless the row names an own check.
 | throughput | at least 3,996 symbols per 1,000 clk_smp cycles | 4,000 (bench `workload`) |
 | ADC pins to tuning pins | at most 8 clk_smp cycles | 8 (bench `latency`) |
 | bench against model | bit-exact | RTL and both netlists (gatesim, 24 of 24) |
-| size | planned 64,000 cells at width 6 | 64,128 logic cells (sign-off passes up to 96,000) |
+| size | about 32,000 cells (requirement) | 64,128 logic cells: missed, twice the figure, since the interpolator forms 20 interpolants a cycle and the kit has no full-adder cell (specification, Sizes); sign-off's bar is 96,000 |
 | outline | 1.6:1, 54% starting utilization, die area 2,524,000 to 2,575,000 um2 | die 2,019.36 x 1,262.52 um (2,549,482 um2); starting 54.0%, placed 56.2%, final 60.3% (own utilization check) |
 | setup | met in both modes | func +0.066 ns (slow), +1.694 (typ), +2.561 (fast); scan +11.328 (slow), +14.320 (typ), +16.056 (fast); TNS 0 |
 | hold | met in both modes | +0.167 (slow), +0.094 (typ), +0.051 ns (fast), both modes |
 | electrical | Liberty limits | met; worst load 51.07 fF of 64 (bank SRAM output), worst slew 0.453 of 0.595 ns (FIFO SRAM input), slow corner |
 | clock slew | at most 150 ps at the typical corner | 140.5 ps |
+| skew | 0.5 ns in clk_smp, 0.6 ns in the other clocks | func slow: clk_smp 0.313, clk_fec 0.030, pclk 0.031 ns; scan slow: scan_clk 0.313 ns; less at typical and fast (own clock check, arrivals in doc/integration.rst, Clocks) |
+| insertion delay | at most 2.7 ns on every clock | func slow: clk_smp 2.115, clk_fec 0.894, pclk 0.836 ns; scan slow: scan_clk 2.283 ns; less at typical and fast (own clock check) |
 | hold cells | under 8% of standard-cell area | func 1.25%, scan 2.02%, every corner (own hold-share check) |
 | scan tree means | within 0.1 ns at every corner | 0.063 ns slow, 0.060 typ, 0.052 fast (own clock check) |
 | scan chains | shift through all eight | 8 of 8, 777 and 778 flops, 4 lockup latches (own scan shift check) |
@@ -113,14 +115,17 @@ Open:
   [doc/release.rst](doc/release.rst) (Not checked), among them dynamic IR
   drop, DRC with the neighbours abutted, scan test coverage and a memory
   test of the SRAMs.
+- Size: the block has 64,128 logic cells (release 1.1: 64,058) against the
+  requirement's about 32,000, because the interpolator forms 20 interpolants
+  a cycle with two multiply stages each and every adder bit costs three to
+  five cells (specification, Sizes; runs/synth-width.rst).
 - The Costas loop pulls in about 1.7 MHz at most with the assumed laser and
   DAC delay, and the laser's coarse control must bring the offset within
   1.2 MHz before the loop is closed (specification, Loop constants and
   defaults; run model-pull-in).
 
 Closed and stated: the Metal5 straps stand only over the SRAMs, with the
-reason in the specification's power section; the planned size is 64,000
-cells; the utilization target is judged at the floorplan; soft_ready's
+reason in the specification's power section; the utilization target is judged at the floorplan; soft_ready's
 margin (+0.518 ns after the FIFO read side change of 4390205,
 [runs/closure-setup.rst](runs/closure-setup.rst)); the scan tree means
 ([runs/closure-tree-means.rst](runs/closure-tree-means.rst)).
@@ -157,7 +162,8 @@ It makes release 1.1's RTL copy and runs its sign-off function checks
 (lock, design, bench, coverage, mutants), release 1.0's lock, design and
 bench, the four-state check on release 1.1's RTL and its deliberate
 failure, the FIFO read side's equivalence check and its deliberate failure,
-the flow from synthesis through placement with the floorplan and scan
+the hand-off's post-layout SDC writer on both modes and its deliberate
+failure, the flow from synthesis through placement with the floorplan and scan
 check, and the early sign-off on the placed database. From a clean clone
 with an empty HOME it passed (9 passed, 0 failed) in 15 min 28 s at commit
 238ba4f, alone on the machine (21 min 10 s at 8e0c4ac, beside the
@@ -176,13 +182,13 @@ c7c39ce). Other targets:
 | `make flow-cts`, `flow-route`, `flow-eco`, `flow-final`, `flow-views` | clock trees, routing, ECO, GDS and views |
 | `make eco-rtl` | release 1.1's RTL: `rtl/` copied to `build/eco/src/rtl/` with `eco/soft_sign.patch` applied, and its design description |
 | `make eco-synth`, `eco-cone`, `eco-patch`, `eco-final`, `eco-views` | release 1.1's stages on release 1.0's final database: synthesis of the patched RTL, the decision registers' cones, the patch of the routed database (with its extraction, sizing round and antenna diodes), GDS and views (`flow/patch.mk`) |
-| `make signoff` | release 1.1: release 1.0's stages, the ECO, the GDS and views, the supply feed points, then the whole sign-off run of `signoff/icecap_crx_1_1.toml` and the own layout checks on the ECO's database with their bad inputs |
+| `make signoff` | releases 1.1 and 1.2, which share one layout: release 1.0's stages, the ECO, the GDS and views, the supply feed points, then the whole sign-off run of `signoff/icecap_crx_1_1.toml` and the own layout checks on the ECO's database with their bad inputs |
 | `make signoff-1.0` | release 1.0 as released: every stage to the GDS and views, then `signoff/icecap_crx.toml` and the own layout checks |
 | `make bench-1.0` | release 1.0's bench |
 | `make own-checks`, `own-checks-bad` | scan shift simulation, hold-cell share, clock skew, insertion and scan tree means, utilization; each on a bad input that must fail |
 | `make own-antenna-strict`, `own-antenna-strict-bad` | the stricter copy of the kit's antenna deck on the final GDS (about half an hour, so outside `make signoff`), and its reading of a written report over the allowance |
 | `make own-outside-distances` | the distance from each die edge to the nearest pin, signal wire, supply shape by layer, row, cell and SRAM of the final database, a report without limits |
-| `make handoff`, `handoff-chains-bad` | release 1.1's hand-off set in `build/handoff/` (below), and the chain tracing on a database with one scan input open; `handoff-1.0` and `handoff-chains-bad-1.0` do the same for release 1.0 |
+| `make handoff`, `handoff-chains-bad`, `handoff-sdc-bad` | release 1.2's hand-off set in `build/handoff/` (below); the chain tracing on a database with one scan input open; the post-layout SDC writer on an SDC without the flow's condition and the SDC clock check on the scan constraints copied as they stand, each of which must fail. `handoff-1.1` writes release 1.1's set (the same database, the constraints copied as they stand), and `handoff-1.0` and `handoff-chains-bad-1.0` do the same for release 1.0 |
 | `make power-sources` | rewrite the `[power]` section of the sign-off configuration from the power grid |
 
 ### Hand-off set
@@ -197,7 +203,7 @@ size in `MANIFEST.txt`. Nothing of it is committed.
 | LEF abstract: outline, pins on their edges and layers, TopMetal1 supply pins, obstructions | `icecap_crx.lef`, with what it holds in `icecap_crx_lef.txt` |
 | Liberty at the slow, typical and fast corners, func mode | `icecap_crx_{slow,typ,fast}.lib`, port arcs in `icecap_crx_lib_ports.txt` |
 | scan netlist and chain file (ports, lengths, flops in shift order, lockup latches) | `icecap_crx.v`, `icecap_crx_scan_chains.txt` |
-| SDC of both modes, headed by the commit | `icecap_crx_func.sdc`, `icecap_crx_scan.sdc` |
+| SDC of both modes, headed by the commit, as post-layout constraints that propagate every clock (`scripts/handoff/post_layout_sdc.py`), with the check that a session reading only the hand-off set times the trees' arrivals (`scripts/handoff/sdc_clock_check.sh`, logs in `logs/`) | `icecap_crx_func.sdc`, `icecap_crx_scan.sdc` |
 | SPEF at nominal, maximum and minimum RC | `icecap_crx.spef`, `icecap_crx_max.spef`, `icecap_crx_min.spef` |
 | pin order of each edge, from the database | `pins/{south,north,east}.txt` |
 | hold cells' share and worst hold slack per mode and corner | `icecap_crx_hold_share.log`, `icecap_crx_hold.txt` |
