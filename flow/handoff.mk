@@ -1,6 +1,6 @@
 # Hand-off set of the block for chip integration, in build/handoff/
 
-HANDOFF_TARGETS = handoff handoff-chains-bad handoff-sdc-bad
+HANDOFF_TARGETS = handoff handoff-chains-bad handoff-sdc-bad handoff-liberty-revision
 
 ifeq ($(HANDOFF_INNER),)
 
@@ -16,7 +16,7 @@ RELEASE_1_1_BUILD = BACKEND_BUILD=$(CURDIR)/build/eco VIEWS=$(CURDIR)/build/eco/
 
 .PHONY: $(HANDOFF_TARGETS) handoff-1.1 handoff-1.0 handoff-chains-bad-1.0
 ifeq ($(HANDOFF_NO_BUILD),)
-handoff handoff-chains-bad handoff-sdc-bad handoff-1.1: eco-final eco-views
+handoff handoff-chains-bad handoff-sdc-bad handoff-liberty-revision handoff-1.1: eco-final eco-views
 handoff-1.0 handoff-chains-bad-1.0: flow-final flow-views
 endif
 $(HANDOFF_TARGETS):
@@ -196,6 +196,11 @@ $(HANDOFF)/icecap_crx_hold.txt: $(HANDOFF)/icecap_crx_hold_share.log $(LOGS)/tim
                                 $(SCRIPTS)/hold_report.py
 	python3 $(SCRIPTS)/hold_report.py $< $(LOGS)/slack_func.txt $(LOGS)/slack_scan.txt > $@
 	cat $@
+
+# The set timed with the flow platform's standard-cell Liberty and with the
+# kit's libs.ref copy, both modes, slow and fast: a report without limits
+handoff-liberty-revision: $(HANDOFF)/MANIFEST.txt $(SCRIPTS)/liberty_revision.sh $(SCRIPTS)/liberty_revision.tcl
+	$(call run_step,HANDOFF=$(HANDOFF) $(SCRIPTS)/liberty_revision.sh $(LOGS)/liberty_revision.txt,liberty_revision)
 
 # Manifest: each item with its size in bytes
 $(HANDOFF)/MANIFEST.txt: $(HANDOFF)/icecap_crx.gds $(HANDOFF)/icecap_crx.lef $(LOGS)/liberty.log \

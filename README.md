@@ -189,6 +189,7 @@ c7c39ce). Other targets:
 | `make own-antenna-strict`, `own-antenna-strict-bad` | the stricter copy of the kit's antenna deck on the final GDS (about half an hour, so outside `make signoff`), and its reading of a written report over the allowance |
 | `make own-outside-distances` | the distance from each die edge to the nearest pin, signal wire, supply shape by layer, row, cell and SRAM of the final database, a report without limits |
 | `make handoff`, `handoff-chains-bad`, `handoff-sdc-bad` | release 1.2's hand-off set in `build/handoff/` (below); the chain tracing on a database with one scan input open; the post-layout SDC writer on an SDC without the flow's condition and the SDC clock check on the scan constraints copied as they stand, each of which must fail. `handoff-1.1` writes release 1.1's set (the same database, the constraints copied as they stand), and `handoff-1.0` and `handoff-chains-bad-1.0` do the same for release 1.0 |
+| `make handoff-liberty-revision` | the hand-off set timed in OpenSTA sessions that read only its netlist, SPEF and SDC, with the flow platform's standard-cell Liberty and with the kit's libs.ref copy, both modes, slow and fast: a report without limits in `build/handoff/logs/liberty_revision.txt` |
 | `make power-sources` | rewrite the `[power]` section of the sign-off configuration from the power grid |
 
 ### Hand-off set
