@@ -499,12 +499,13 @@ these SRAMs would need an RTL change.
 Hand-off set
 ------------
 
-``make handoff`` writes release 1.1's set into ``build/handoff/``, with
-the size of each item in ``MANIFEST.txt`` (``make handoff-1.0`` writes
-release 1.0's). For release 1.1 it ran on the build of run
-``release-1.1`` (commit 9e9396c): the GDS is 80.6 MB, the LEF 42 kB,
-each Liberty view 167 kB, the netlist 9.5 MB, the chain file 618 kB and
-each SPEF 72.5 MB. For release 1.0 it ran on the build of run
+``make handoff`` writes release 1.2's set into ``build/handoff/``, with
+the size of each item in ``MANIFEST.txt`` (``make handoff-1.1`` and
+``make handoff-1.0`` write the earlier releases'). For release 1.2 it ran
+on the build of run ``release-1.2`` (commit 8b9b7bb): the GDS is 80.6 MB,
+the LEF 42 kB, each Liberty view 167 kB, the netlist 9.5 MB, the chain
+file 618 kB and each SPEF 72.5 MB (runs/release-1.2.rst lists every
+item). Release 1.1's set is the same but for the two SDCs. For release 1.0 it ran on the build of run
 ``signoff-release`` (commit e36300f): the GDS is 80.2 MB, the LEF 42 kB,
 each Liberty view 167 kB, the netlist 9.4 MB, the chain file 618 kB and
 each SPEF 72.2 MB (runs/backend-release.rst lists every item).
@@ -547,6 +548,13 @@ scan_clk is a plain input in them. Scan timing at the chip level therefore
 needs the scan SDC with the netlist and SPEF, and from release 1.2 that SDC
 propagates scan_clk through the three functional trees, so chain links and
 crossings between the trees carry their skew.
+
+The block's Liberty views, the flow and sign-off use the standard-cell
+Liberty of the flow platform, revision 0.1.3. The kit's libs.ref folder
+holds revision 0.1.4, and with it the hand-off set misses functional setup
+at the slow corner by 0.072 ns on 13 endpoints and keeps +0.027 ns of hold
+at the fast corner (run release-1.2, ``make handoff-liberty-revision``).
+Chip timing with the hand-off set must read revision 0.1.3.
 
 .. list-table:: Hold cells, every corner (run signoff-release)
    :header-rows: 1

@@ -1,3 +1,80 @@
+Release 1.2
+===========
+
+Release 1.2 changes the hand-off set and the documents, not the design.
+Both hand-off SDCs are now post-layout constraints: the hand-off step
+writes each mode's constraints with ``set_propagated_clock [all_clocks]``
+in place of the flow's condition, so a session that reads them with the
+hand-off netlist and SPEF times every register with its tree's arrival.
+Release 1.0's and 1.1's copies propagated the clocks only where the
+project's flow set a variable, and left them ideal in any other session.
+The flow's constraints, every stage input, the layout and the sign-off
+configuration (``signoff/icecap_crx_1_1.toml``) are release 1.1's. The
+documents state the configuration latency (6 to 25 clk_smp cycles), the
+FIFO's stall cover from empty (about 460 clk_fec cycles), the pull-in
+bound of 1.2 MHz and the other rules of the interface that were left open.
+
+Release 1.2 of ``icecap_crx`` is commit 8b9b7bb, signed off by run
+``release-1.2`` (runs/release-1.2.rst): one ``make signoff`` at that commit
+in a fresh clone of the project, with ``build/`` a link to an empty folder
+and HOME an empty folder. The clone was made at fb6284f, and its first
+command, ``make eco-final eco-views``, built release 1.0's and release
+1.1's stages from committed files; 8b9b7bb changes none of their inputs,
+and ``make signoff`` kept them. ``make handoff`` and ``make
+handoff-sdc-bad`` then ran on the same build.
+
+.. list-table:: Verdicts of run release-1.2
+   :header-rows: 1
+   :widths: 40 60
+
+   * - run
+     - verdict
+   * - ``make signoff``, its sign-off run
+     - SIGNOFF PASS: 32 passed; not applicable: rebuilt, levels (drc
+       4,367 s). Every figure equals run release-1.1's. ``make signoff``
+       exited 0 (13:39 to 15:07)
+   * - own checks in ``make signoff``, with their bad inputs
+     - all pass (scan shift 8 of 8 chains, hold-cell share 6 of 6, clock
+       trees 33 of 33, utilization 12 of 12); every bad input fails as it
+       must
+   * - ``make handoff``
+     - exit 0; MANIFEST names 8b9b7bb, not dirty. The SDC clock check
+       passes in both modes: in a session that reads only the hand-off
+       files, the worst hold path (into u_bank2_q A_DIN[30], +0.0510 ns)
+       has propagated clocks whose arrivals equal the trees' on the final
+       database to 0.1 ps
+   * - ``make handoff-sdc-bad``
+     - exit 0: the writer refuses an SDC without the flow's condition, and
+       the clock check fails on the scan constraints copied as they stand
+   * - ``signoff run signoff/icecap_crx_1_1.toml --release``
+     - not finished when these records were written: started beside
+       ``make signoff`` it overloaded the machine and was stopped, and it
+       was started again after ``make signoff`` had ended
+
+signoff/pending is empty.
+
+Open for release 1.2:
+
+* Liberty revision. The flow, sign-off and the block's own Liberty views
+  use the flow platform's standard-cell Liberty, revision 0.1.3. The kit's
+  libs.ref folder holds revision 0.1.4, with which the hand-off set misses
+  setup in the functional mode at the slow corner by 0.072 ns (TNS
+  -0.339 ns, 13 endpoints) and keeps +0.027 ns of hold at the fast corner
+  (``make handoff-liberty-revision``, runs/release-1.2.rst). Chip timing
+  with the hand-off set must use revision 0.1.3; closing the block against
+  0.1.4 would take a new layout run.
+* Size: 64,058 logic cells against the requirement's about 32,000.
+
+Not checked for release 1.2, beyond release 1.1's list below: the strict
+antenna deck and the outside distances were not run again, since the
+layout is release 1.1's rebuilt from the same inputs (its sign-off figures
+were compared, not its files); the typical corner and the block's own
+Liberty views under revision 0.1.4.
+
+Release 1.1 stays buildable from this checkout: ``make signoff`` builds
+and signs off its layout, which is release 1.2's, and ``make handoff-1.1``
+writes its hand-off set, with the constraints copied as they stand.
+
 Release 1.1
 ===========
 

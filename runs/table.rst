@@ -365,7 +365,7 @@ um2 (for synthesis with the ABC buffers that the floorplan removes).
      - +0.064
      - 0
      - +0.051
-     - 0
+     - not reported
      - 0
      - 1,524,579 (design area)
      - eco-1.1.rst, doc/release.rst
@@ -379,3 +379,13 @@ um2 (for synthesis with the ABC buffers that the floorplan removes).
      -
      -
      - model-pull-in.rst
+   * - release-1.2 (make signoff in a fresh clone, make handoff)
+     - 8b9b7bb
+     - SIGNOFF PASS (make signoff, 32 passed); own checks pass; hand-off SDC clock check passes in both modes
+     - +0.064
+     - 0
+     - +0.051
+     - not reported
+     - 0
+     - 1,524,579 (design area)
+     - release-1.2.rst, doc/release.rst

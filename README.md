@@ -26,6 +26,22 @@ database, whose DEF equals the release run's).
 
 ## Status
 
+**Release 1.2 is commit 8b9b7bb, signed off by run `release-1.2`.** It
+changes the hand-off set and the documents, not the design: both hand-off
+SDCs are post-layout constraints that propagate every clock, so a session
+that reads them with the hand-off netlist and SPEF times each register with
+its tree's arrival (release 1.0's and 1.1's copies left the clocks ideal
+outside the project's flow). Its layout and sign-off configuration
+(`signoff/icecap_crx_1_1.toml`) are release 1.1's. Run `release-1.2` is one
+`make signoff` at 8b9b7bb in a fresh clone whose build folder started
+empty, with HOME an empty folder: **SIGNOFF PASS** (32 passed; not
+applicable: rebuilt, levels), the own layout checks passing and each
+failing on its bad input; `make handoff` then wrote release 1.2's set on
+the same build, and its SDC clock check passed in both modes
+([runs/release-1.2.rst](runs/release-1.2.rst)).
+[signoff/pending](signoff/pending) is empty. What was run and what was left
+unchecked is in [doc/release.rst](doc/release.rst) (Release 1.2).
+
 **Release 1.1 is commit 9e9396c, signed off by run `release-1.1`.** It
 negates every soft decision, so that it is positive for the symbol -1
 (bit 1), and it is a functional ECO on release 1.0's routed database: the
@@ -34,18 +50,13 @@ RTL change is `eco/soft_sign.patch`, which make applies to a copy of
 registers into release 1.0's final database, in the sites that the old
 cones left, lane by lane ([runs/eco-1.1.rst](runs/eco-1.1.rst)). Release
 1.0 has no spare cells, so release 1.1 changes every layer, base layers
-included. Run `release-1.1` is one `make signoff` at 9e9396c in a fresh
-clone whose build folder started empty: **SIGNOFF PASS** (32 passed; not applicable: rebuilt, levels), the own layout checks passing and each failing on its bad input, and `signoff run signoff/icecap_crx_1_1.toml --release` on the same build also gave SIGNOFF PASS (32 passed). Release 1.0's stages in
-that build were made by `make flow-final` at d997c8e, whose inputs to
-them equal 9e9396c's, and `make signoff` kept them; their DEF, netlist and
-SPEF equal run base-1.0's, whose sign-off gave release 1.0's figures to
-the last digit. `make handoff` wrote release 1.1's set on the same build.
-[signoff/pending](signoff/pending) is empty. What was run and what was
-left unchecked is in [doc/release.rst](doc/release.rst) (Release 1.1).
+included. `make signoff` builds and signs off its layout, and `make
+handoff-1.1` writes its hand-off set.
 
-Every figure in this table comes from run `release-1.1` at commit
-9e9396c, from sign-off's report unless the row names an own check;
-release 1.0's figures are in brackets where they differ.
+Every figure in this table comes from run `release-1.2` at commit 8b9b7bb,
+from sign-off's report unless the row names an own check; each equals run
+`release-1.1`'s (commit 9e9396c), and release 1.0's figures are in brackets
+where they differ.
 
 | target | limit | measured |
 |---|---|---|
@@ -56,17 +67,32 @@ release 1.0's figures are in brackets where they differ.
 | frozen against release 1.0 | ports, pins, pin order, outline, clock trees, placement, TopMetal1, TopVia1 | 0 changes each; 1,010 cells added, 808 removed (each listed), 0 resized, 0 moved, 1,958 nets rerouted |
 | equivalence | netlist against the release 1.1 synthesis and RTL | equiv 6 of 6, rtl 6 of 6 |
 | electrical, clocks | Liberty limits; clock slew at most 150 ps typical | met; clock-pin slew 140.5 ps |
+| skew | 0.5 ns in clk_smp, 0.6 ns in the other clocks | func slow: clk_smp 0.312 (0.313), clk_fec 0.031 (0.030), pclk 0.031 ns; scan slow: scan_clk 0.312 ns (0.313); less at typical and fast (own clock check) |
+| insertion delay | at most 2.7 ns on every clock | func slow: clk_smp 2.115, clk_fec 0.894, pclk 0.839 ns (0.836); scan slow: scan_clk 2.283 ns; less at typical and fast (own clock check) |
 | hold cells | under 8% of standard-cell area | func 1.25%, scan 2.01% (2.02%), every corner (own hold-share check) |
 | scan tree means | within 0.1 ns at every corner | 0.063 ns slow, 0.060 typ, 0.052 fast (own clock check) |
 | scan chains | shift through all eight | 8 of 8, 6,221 flops, 4 lockup latches (own scan shift check) |
-| routing, DRC, LVS, antenna | clean | 0 router violations, 0 DRC markers, LVS clean, 0 antenna violations; strict antenna deck 0 markers (own check, on run eco-sixth's GDS, which KLayout's LayoutDiff finds equal to the release run's) |
-| size, utilization | 54% starting utilization | 64,058 logic cells (64,128); starting 54.0%, final 60.4% (60.3%) |
+| routing, DRC, LVS, antenna | clean | 0 router violations, 0 DRC markers, LVS clean, 0 antenna violations; strict antenna deck 0 markers (own check, run on release 1.1's layout, run eco-sixth) |
+| size | about 32,000 cells (requirement) | 64,058 logic cells (64,128): missed, twice the figure, since the interpolator forms 20 interpolants a cycle and the kit has no full-adder cell (specification, Sizes); sign-off's bar is 96,000 |
+| utilization | 54% starting utilization | starting 54.0%, final 60.4% (60.3%) |
 | power, IR drop | none given; 2% per rail | 108.48 mW (108.35); 1.49 mV static |
+| hand-off SDCs | clocks as built | both propagate every clock; in a session that reads only the hand-off files, the worst hold path (+0.0510 ns) has the trees' arrivals to 0.1 ps, in both modes (own SDC clock check; release 1.0 and 1.1: ideal) |
 
-Open for release 1.1: nothing of sign-off. The checks that were not run are
-listed in doc/release.rst (crosstalk with the 0.064 ns margin, the
-routing of untouched nets beyond the frozen layers, the cause of the
-1.5 ps loss on the block's worst path, and release 1.0's list).
+Open for release 1.2:
+
+- Liberty revision: the flow, sign-off and the block's Liberty views use
+  the flow platform's standard-cell Liberty, revision 0.1.3. With the
+  kit's libs.ref copy, revision 0.1.4, the hand-off set misses functional
+  setup at the slow corner by 0.072 ns on 13 endpoints and keeps
+  +0.027 ns of hold at the fast corner (`make handoff-liberty-revision`,
+  runs/release-1.2.rst). Chip timing must use revision 0.1.3 until the
+  block is closed against 0.1.4, which needs a new layout run.
+- Size: 64,058 logic cells against the requirement's about 32,000 (the
+  size row above, and Open under release 1.0 below).
+- Nothing of sign-off. The checks that were not run are listed in
+  doc/release.rst (crosstalk with the 0.064 ns margin, the routing of
+  untouched nets beyond the frozen layers, the cause of the 1.5 ps loss on
+  the block's worst path, and release 1.0's list).
 
 **Release 1.0 is commit e36300f, signed off by run `signoff-release`** and
 still built and signed off by `make signoff-1.0`. That
@@ -165,10 +191,9 @@ failure, the FIFO read side's equivalence check and its deliberate failure,
 the hand-off's post-layout SDC writer on both modes and its deliberate
 failure, the flow from synthesis through placement with the floorplan and scan
 check, and the early sign-off on the placed database. From a clean clone
-with an empty HOME it passed (9 passed, 0 failed) in 15 min 28 s at commit
-238ba4f, alone on the machine (21 min 10 s at 8e0c4ac, beside the
-release run's flow); before release 1.1 it took 10 min 19 s (7 steps,
-c7c39ce). Other targets:
+with an empty HOME it passed (12 passed, 0 failed) in 23 min 51 s at commit
+8b9b7bb, beside the release run's flow; at 238ba4f, with 9 steps and alone
+on the machine, it took 15 min 28 s. Other targets:
 
 | target | what it does |
 |---|---|
