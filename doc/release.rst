@@ -47,9 +47,11 @@ handoff-sdc-bad`` then ran on the same build.
      - exit 0: the writer refuses an SDC without the flow's condition, and
        the clock check fails on the scan constraints copied as they stand
    * - ``signoff run signoff/icecap_crx_1_1.toml --release``
-     - not finished when these records were written: started beside
-       ``make signoff`` it overloaded the machine and was stopped, and it
-       was started again after ``make signoff`` had ended
+     - SIGNOFF PASS: 32 passed; not applicable: rebuilt, levels (drc
+       1,583 s, without the kit's extra rules, which sign-off leaves out of
+       a release of over 10,000 cells). Started beside ``make signoff`` it
+       overloaded the machine and was stopped after a minute; it ran again
+       on the same build after ``make signoff`` had ended (15:07 to 15:35)
 
 signoff/pending is empty.
 

@@ -98,8 +98,19 @@ share func 1.25% and scan 2.01% at every corner; utilization starting
 
 Beside this run, a ``signoff run signoff/icecap_crx_1_1.toml --release``
 on the same build was started at 13:40 and stopped a minute later, because
-the two runs together loaded the machine's 15 cores with 24 processes; it
-was started again after ``make signoff`` had ended (below).
+the two runs together loaded the machine's 15 cores with 24 processes. It
+ran again on the same build, with a HOME of its own and ``--out
+build/signoff_release``, after ``make signoff`` had ended (15:07 to
+15:35):
+
+.. code-block:: text
+
+   PASS  lvs          11 of 11 items passed, 1418 s
+   PASS  drc          3 of 3 items passed, 1583 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  faults       1 of 1 items passed, 68 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS icecap_crx-1.1: 32 passed; not applicable: rebuilt, levels
 
 Hand-off set
 ------------

@@ -381,7 +381,7 @@ um2 (for synthesis with the ABC buffers that the floorplan removes).
      - model-pull-in.rst
    * - release-1.2 (make signoff in a fresh clone, make handoff)
      - 8b9b7bb
-     - SIGNOFF PASS (make signoff, 32 passed); own checks pass; hand-off SDC clock check passes in both modes
+     - SIGNOFF PASS (make signoff, 32 passed) and SIGNOFF PASS (--release, 32 passed); own checks pass; hand-off SDC clock check passes in both modes
      - +0.064
      - 0
      - +0.051

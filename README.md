@@ -36,8 +36,10 @@ outside the project's flow). Its layout and sign-off configuration
 `make signoff` at 8b9b7bb in a fresh clone whose build folder started
 empty, with HOME an empty folder: **SIGNOFF PASS** (32 passed; not
 applicable: rebuilt, levels), the own layout checks passing and each
-failing on its bad input; `make handoff` then wrote release 1.2's set on
-the same build, and its SDC clock check passed in both modes
+failing on its bad input, and `signoff run signoff/icecap_crx_1_1.toml
+--release` on the same build also gave SIGNOFF PASS (32 passed); `make
+handoff` then wrote release 1.2's set on the same build, and its SDC clock
+check passed in both modes
 ([runs/release-1.2.rst](runs/release-1.2.rst)).
 [signoff/pending](signoff/pending) is empty. What was run and what was left
 unchecked is in [doc/release.rst](doc/release.rst) (Release 1.2).
@@ -54,8 +56,9 @@ included. `make signoff` builds and signs off its layout, and `make
 handoff-1.1` writes its hand-off set.
 
 Every figure in this table comes from run `release-1.2` at commit 8b9b7bb,
-from sign-off's report unless the row names an own check; each equals run
-`release-1.1`'s (commit 9e9396c), and release 1.0's figures are in brackets
+from sign-off's report unless the row names an own check. Each sign-off
+figure equals run `release-1.1`'s (commit 9e9396c), and so do the own
+checks' figures that run recorded; release 1.0's figures are in brackets
 where they differ.
 
 | target | limit | measured |
@@ -191,9 +194,10 @@ failure, the FIFO read side's equivalence check and its deliberate failure,
 the hand-off's post-layout SDC writer on both modes and its deliberate
 failure, the flow from synthesis through placement with the floorplan and scan
 check, and the early sign-off on the placed database. From a clean clone
-with an empty HOME it passed (12 passed, 0 failed) in 23 min 51 s at commit
-8b9b7bb, beside the release run's flow; at 238ba4f, with 9 steps and alone
-on the machine, it took 15 min 28 s. Other targets:
+with an empty HOME it passed (12 passed, 0 failed) in 22 min 33 s at commit
+3f9a124 and in 23 min 51 s at 8b9b7bb, each beside a run of the release
+build; at 238ba4f, with 9 steps and alone on the machine, it took 15 min
+28 s. Other targets:
 
 | target | what it does |
 |---|---|
