@@ -149,23 +149,16 @@ else
 $(error HANDOFF_SDC_FORM is $(HANDOFF_SDC_FORM), not post_layout or verbatim)
 endif
 
-$(HANDOFF)/icecap_crx_func.sdc: $(FUNC_SDC) $(SCRIPTS)/post_layout_sdc.py FORCE
+# One rule a mode: % is func or scan, whose constraints are FUNC_SDC and
+# SCAN_SDC.
+$(HANDOFF)/icecap_crx_%.sdc: $(FLOW_ROOT)/constraints/%.sdc $(SCRIPTS)/post_layout_sdc.py FORCE
 	@mkdir -p $(HANDOFF)
 	$(write_sdc)
 
-$(HANDOFF)/icecap_crx_scan.sdc: $(SCAN_SDC) $(SCRIPTS)/post_layout_sdc.py FORCE
-	@mkdir -p $(HANDOFF)
-	$(write_sdc)
-
-SDC_CHECK_INPUTS = $(HANDOFF)/icecap_crx.v $(HANDOFF)/icecap_crx_max.spef $(HANDOFF_DB) \
-                   $(SCRIPTS)/sdc_clock_check.sh $(SCRIPTS)/sdc_clock_check.tcl
-$(LOGS)/sdc_clock_check_func.log: $(HANDOFF)/icecap_crx_func.sdc $(SDC_CHECK_INPUTS)
+$(LOGS)/sdc_clock_check_%.log: $(HANDOFF)/icecap_crx_%.sdc $(HANDOFF)/icecap_crx.v $(HANDOFF)/icecap_crx_max.spef \
+                               $(HANDOFF_DB) $(SCRIPTS)/sdc_clock_check.sh $(SCRIPTS)/sdc_clock_check.tcl
 	$(call run_step,HANDOFF=$(HANDOFF) HANDOFF_DB=$(HANDOFF_DB) LOG_DIR=$(LOGS) \
-	  $(SCRIPTS)/sdc_clock_check.sh func $(HANDOFF)/icecap_crx_func.sdc $(FUNC_SDC),sdc_clock_check_func)
-
-$(LOGS)/sdc_clock_check_scan.log: $(HANDOFF)/icecap_crx_scan.sdc $(SDC_CHECK_INPUTS)
-	$(call run_step,HANDOFF=$(HANDOFF) HANDOFF_DB=$(HANDOFF_DB) LOG_DIR=$(LOGS) \
-	  $(SCRIPTS)/sdc_clock_check.sh scan $(HANDOFF)/icecap_crx_scan.sdc $(SCAN_SDC),sdc_clock_check_scan)
+	  $(SCRIPTS)/sdc_clock_check.sh $* $< $(FLOW_ROOT)/constraints/$*.sdc,sdc_clock_check_$*)
 
 # Bad inputs: the writer on an SDC without the flow's condition, and the
 # clock check on the scan constraints copied as they stand (release 1.1's

@@ -18,10 +18,7 @@ read_spef $::env(REVISION_SPEF)
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 set tns [total_negative_slack -max]
-set failing 0
-foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
-  incr failing
-}
+set failing [llength [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
 puts [format "liberty_revision %s %s %s setup %.4f tns %.4f failing_endpoints %d hold %.4f" \
   $::env(REVISION_NAME) $::env(REVISION_MODE) $::env(REVISION_CORNER) $setup $tns $failing $hold]
 report_checks -path_delay max -format end -group_path_count 5

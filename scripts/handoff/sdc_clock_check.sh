@@ -7,8 +7,7 @@
 #
 # Usage: sdc_clock_check.sh MODE HANDOFF_SDC PROJECT_SDC
 # Environment: HANDOFF (the hand-off folder), HANDOFF_DB, FAST_LIBS,
-# NUM_CORES, LOG_DIR, and CLOCK_CHECK_HANDOFF_LIBS (optional, below). Prints PASS or FAIL
-# and exits 0 or 1.
+# NUM_CORES, LOG_DIR. Prints PASS or FAIL and exits 0 or 1.
 
 set -o pipefail
 mode=$1
@@ -29,19 +28,16 @@ for file in "$handoff_sdc" "$project_sdc" "$HANDOFF/icecap_crx.v" "$HANDOFF/icec
 done
 mkdir -p "$LOG_DIR"
 
-# The hand-off session reads the fast Liberty views that the flow and
-# sign-off read (the flow platform's standard cells, the kit's SRAMs), so
-# that only the constraints differ between the two sessions.
-# CLOCK_CHECK_HANDOFF_LIBS, if set, replaces them in the hand-off session
-# alone, to compare another revision of the views; the arrivals then differ
-# by the views' delays and the check fails.
-libs=${CLOCK_CHECK_HANDOFF_LIBS:-$FAST_LIBS}
-for lib in $libs; do
+# Both sessions read the fast Liberty views that the flow and sign-off read
+# (the flow platform's standard cells, the kit's SRAMs), so that only the
+# constraints differ between them. Another revision of the views is
+# compared by scripts/handoff/liberty_revision.sh.
+for lib in $FAST_LIBS; do
   [ -f "$lib" ] || fail "$lib missing"
 done
 
 handoff_log=$LOG_DIR/sdc_clock_check_${mode}_handoff.log
-CLOCK_CHECK_ROLE=handoff CLOCK_CHECK_MODE=$mode CLOCK_CHECK_LIBS="$libs" \
+CLOCK_CHECK_ROLE=handoff CLOCK_CHECK_MODE=$mode CLOCK_CHECK_LIBS="$FAST_LIBS" \
   CLOCK_CHECK_NETLIST=$HANDOFF/icecap_crx.v CLOCK_CHECK_TOP=icecap_crx \
   CLOCK_CHECK_SDC=$handoff_sdc CLOCK_CHECK_SPEF=$HANDOFF/icecap_crx_min.spef \
   CLOCK_CHECK_REPORT=$LOG_DIR/sdc_clock_check_${mode}_handoff.rpt \
