@@ -194,9 +194,9 @@ failure, the FIFO read side's equivalence check and its deliberate failure,
 the hand-off's post-layout SDC writer on both modes and its deliberate
 failure, the flow from synthesis through placement with the floorplan and scan
 check, and the early sign-off on the placed database. From a clean clone
-with an empty HOME it passed (12 passed, 0 failed) in 22 min 33 s at commit
-3f9a124 and in 23 min 51 s at 8b9b7bb, each beside a run of the release
-build; at 238ba4f, with 9 steps and alone on the machine, it took 15 min
+with an empty HOME it passed (12 passed, 0 failed) in 21 min 19 s at commit
+f7e9909, alone on the machine, and in 22 min 33 s at 3f9a124 and 23 min
+51 s at 8b9b7bb, each beside a run of the release build; at 238ba4f, with 9 steps and alone on the machine, it took 15 min
 28 s. Other targets:
 
 | target | what it does |
